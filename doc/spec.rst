@@ -1,0 +1,739 @@
+Lobster-ROB specification
+=========================
+
+Lobster-ROB is the receive-side reorder bridge of the fabric chip. Senders
+spray the 64-byte posted writes of each flow over eight links, and each write
+carries a flow number (32 flows) and a 12-bit sequence number. The bridge drops
+writes that are corrupt, duplicated or outside the flow's window, holds up to
+16 writes per flow, and delivers the writes of each flow in sequence order on
+one 256-bit port. A cumulative ack goes back to the transmit side for each
+write that is taken. The chip has 16 bridges.
+
+We build it in ASAP7 at 1.0 GHz as two hardened levels, eight identical port
+partitions and a top that contains ten SRAMs. This specification is the plan of
+the design, with its clocking and floorplan. The behaviour seen at the ports and
+registers is given in *Lobster-ROB interface*.
+
+Data flow
+---------
+
+A write enters a port partition as eight beats on its link. The partition
+checks the CRC, compares the sequence number with its copy of the flow's head,
+and queues the write as four 128-bit words in an ingress FIFO. The FIFO is
+written on ``clk_half`` and read on ``clk_core``.
+
+In the top, a crossbar steers the words of each write to a slot
+``{flow, seq[3:0]}``. The first in-window copy that reaches a free slot claims
+it, and the top repeats the window check against the top's head at that point.
+Words go into eight single-port data banks in two groups of four, one group per
+write, and the header goes into one of two address banks. When the write at a
+flow's head is valid, a round-robin head scan picks it, advances the head and
+reads it out as two delivery beats. The new head is broadcast to all eight
+partitions, and the ack leaves once that broadcast has landed.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 40 14
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+   * - Port partition
+     - ``rob_port``
+     - ``u_port0`` to ``u_port7`` in ``rob_top``, one netlist and one layout,
+       no parameter override and no port number inside
+     - 19,000
+   * - Top
+     - ``rob_top``
+     - ``u_clock`` (``rob_clock_unit``), ``u_ahb`` (``rob_ahb_regs``),
+       ``u_core`` (``rob_core``), data banks ``u_bank_g0w0`` to
+       ``u_bank_g1w3``, address banks ``u_addr_g0`` and ``u_addr_g1``
+     - 19,000 plus ten SRAMs
+
+The data banks are ``fakeram_256x128`` and the address banks
+``fakeram_256x64``, each behind a wrapper whose macro instance is ``u_sram``.
+The sign-off configurations are ``signoff/rob_port.toml`` and
+``signoff/rob_top.toml``, with their limits in ``signoff/rob_port.limits.toml``
+and ``signoff/rob_top.limits.toml``. The timing modes are ``func`` and
+``shift``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 16 30
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+   * - ``clk_core``
+     - top pin ``clk_core`` (PLL, west edge)
+     - 1.0 ns
+     - 30 / 10 ps
+     - FIFO read side, crossbar, banks, slot state, head scan, delivery, acks
+   * - ``clk_half``
+     - divide by 2 in ``u_clock``
+     - 2.0 ns
+     - 60 / 10 ps
+     - link receive, CRC, filter, FIFO write side, credits, egress,
+       port counters
+   * - ``clk_quarter``
+     - divide by 4 in ``u_clock``
+     - 4.0 ns
+     - 120 / 10 ps
+     - AHB-Lite registers
+   * - ``scan_clk``
+     - top pin ``scan_clk`` (test pin, west edge)
+     - 10 ns
+     - 300 / 10 ps
+     - every register in ``shift``
+
+Timing is closed at SS (0.63 V, 100 C) with OCV, and hold also at FF. A clock
+mux per root selects ``scan_clk`` when ``test_mode`` is 1, and the generated
+clocks are defined on the mux outputs.
+
+Sync phase
+~~~~~~~~~~
+
+The neighbouring blocks divide the same PLL, so the divided clocks must rise on
+the same core edges as theirs. We number the ``clk_core`` rising edges E0, E1
+and so on. The chip's sync generator drives ``div_sync`` high for one core
+cycle, and it is sampled high at edge E\ :sub:`s`. From at most eight core
+cycles later, ``clk_half`` rises at the edges E\ :sub:`s+2j` and
+``clk_quarter`` at E\ :sub:`s+4j`. A core edge at which the slower clock also
+rises is called an aligned edge.
+
+``div_sync`` is captured once, in a register without reset on the balanced
+``clk_core`` tree. That register feeds two counters:
+
+* The phase counter is a 2-bit count on the balanced ``clk_core`` tree. Its
+  value is 0 in the core cycle that begins at an edge where ``clk_quarter``
+  rises. The captured pulse loads it so that this holds from the next core
+  cycle on.
+* The divider counts sit on an early branch of ``clk_core`` and drive only the
+  clock muxes. Outside a full reset, a divider that differs from the phase
+  counter realigns by holding its count, so its output stays high or low for
+  extra core cycles. A phase only gets longer, never shorter, and the divider
+  is aligned within eight core cycles of the pulse.
+
+While all three functional reset pins are low together, the captured pulse
+loads the divider counts directly. This is the only way out of an unknown
+count at power-up. No functional reset forces a divider or the phase counter,
+because a reset of this block alone must keep the phase of its neighbours.
+
+Each ``clk_half`` phase is one core cycle, so that clock cannot get a short
+phase. A direct load can cut one ``clk_quarter`` phase to one core cycle if the
+count was known and out of phase, as after a scan shift. This can only happen
+inside a full reset, with all functional registers held in reset, and the
+divider simulation after a scan shift checks for it.
+
+Phase enables
+~~~~~~~~~~~~~
+
+The phase counter gives two enables in the ``clk_core`` domain:
+
+* ``half_last`` is high in the core cycle that ends at an aligned ``clk_half``
+  edge (phase 1 or 3).
+* ``quarter_last`` is high in phase 3.
+
+A core-side pulse meant for a slower clock is launched at the core edge that
+opens a ``*_last`` cycle and held for the whole slow cycle. A slow-side event
+is counted once on the core side, either as a toggle whose change is detected
+or with the enables.
+
+Timed crossings
+~~~~~~~~~~~~~~~
+
+All functional clocks are one family from one PLL with a phase fixed by
+``div_sync``, so the crossings between them are timed, not synchronized. A
+synchronizer would add two or three slow cycles to the ingress path and to the
+head broadcast, which the latency and single-flow budgets below cannot take.
+
+The insertion delay at SS is 595 ps for ``clk_core`` and 714 ps for both
+divided clocks, measured from the ``clk_core`` pin to register clock pins. The
+divided clocks therefore lag by a planned 119 ps, and every ratio crossing gets
+one core period with that offset inside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Crossing
+     - Setup window
+     - Hold
+   * - slow to fast (launch at an aligned edge, capture at the next core edge)
+     - 1000 - 119 = 881 ps
+     - 119 ps of margin for free
+   * - fast to slow (launch at the core edge before an aligned edge)
+     - 1000 + 119 = 1119 ps
+     - true check at the aligned edge, the data path must exceed 119 ps plus
+       the hold uncertainty
+
+The deviation of the offset from 119 ps at crossing registers is at most
+100 ps, so the worst slow-to-fast window is 781 ps before uncertainty. Fast to
+slow paths need a minimum delay, clock-to-output included, of about 130 ps at
+the top (119 + 10 ps) and about 210 ps inside a partition, where the
+inter-clock uncertainty below adds 80 ps.
+
+The RTL keeps to these rules at each crossing:
+
+* The fast side can sample slow-side levels on every edge.
+* The slow side samples fast-side levels (FIFO pointers, the head copy) as one
+  coherent snapshot. Where fast-side data can change on the aligned edge, as
+  for the head copy read by the filter, hold is a true check with no exception.
+* There is no multicycle or false path between functional clocks unless the RTL
+  guarantees it and a testbench assertion checks it.
+
+Between ``clk_half`` and ``clk_quarter`` the planned offset is 0 ps, so those
+crossings (``st_sel`` and ``st_data``) get the full ``clk_half`` period for
+setup, with hold checked at the aligned edge.
+
+In zero-delay simulation a divided clock rises after the core registers have
+updated, while in the layout the slow register captures first. Logic on the
+slow side must be correct with either the old or the new value of a fast-side
+level at an aligned edge.
+
+Resets
+------
+
+``rst_core_n``, ``rst_half_n`` and ``rst_quarter_n`` are active low, one per
+functional clock. The first two are asynchronous at the pins and are
+synchronized in both edges by each level that uses them (``rob_reset_sync``, a
+plain flop chain, so that all registers can be scan flops). All logic then
+uses a synchronous reset. ``rst_quarter_n`` is already synchronous to
+``clk_quarter``, as HRESETn is, and is used directly. Its removal is timed, so
+the first AHB transfer after it rises is seen.
+
+Single resets
+~~~~~~~~~~~~~
+
+When one side of a crossing is reset alone, the side that keeps running first
+blocks the crossing from the resetting side, and only then are the resetting
+side's registers cleared. Without this order an asynchronous reset edge could
+clear the FIFO write pointer slightly before the read pointer and make the read
+side take a stale entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Cleared
+     - Seen by the rest
+   * - ``rst_core_n``
+     - Heads (to 0), slot state, crossbar, delivery, acks, the core side of
+       each partition FIFO, the head copies (to 0), ``rd_open``, the top
+       counters
+     - Each partition's half side blocks its crossing within 3 half cycles,
+       and the core side clears at least 8 core cycles after the pin falls.
+       Both FIFO pointers are cleared. The credits of the discarded entries are
+       counted on ``clk_half`` and returned after both sides are out of reset.
+       Held and acked writes that were not delivered are lost.
+   * - ``rst_half_n``
+     - Link receive, CRC, filter, FIFO write side, credit logic and port
+       counters of all eight partitions
+     - The core side blocks within 3 core cycles, and the half side clears at
+       least 3 half cycles after the pin falls. Both FIFO pointers are cleared.
+       If ``rd_open`` is set, the core side sends the top an abort, so the
+       claimed slot is freed. The full depth of credits is returned once both
+       sides are out of reset.
+   * - ``rst_quarter_n``
+     - AHB registers (``CTRL`` back to 1, the clear toggle back to 0,
+       ``st_sel`` back to 0)
+     - Picking goes on, since ``pick_enable`` resets to 1. If an odd number of
+       counter clears had been written, the core sees one more change of the
+       toggle and clears the top counters.
+
+``rd_open`` is kept on the read side of each FIFO and records that a sop word
+has gone to the top with no eop yet. ``rst_half_n`` does not clear it. The
+dividers, the phase counter and the egress flops have no reset.
+
+Any two resets together act as the two single resets at once. The resets can be
+released in any order.
+
+Full reset
+~~~~~~~~~~
+
+A full reset is all three pins low together. It is required at power-up and
+after each scan shift. One ``div_sync`` pulse must arrive within each full
+reset, at least 8 core cycles before the first of the three pins is released.
+The pulse loads the dividers, and the divided clocks run in the sync phase from
+then on.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset is long enough when each register that it clears has taken its reset
+value while the pin is still low, in all the clocks it involves. For a single
+reset we count from the fall of the pin:
+
+* the running side sees the reset through its synchronizer and blocks the
+  crossing,
+* the resetting side sees it through its synchronizer and clears after a delay
+  that is longer than the block time,
+* the pin then stays low for one more edge of the slowest clock involved,
+  because it is asynchronous to that clock.
+
+In a full reset, edges of ``clk_half`` and ``clk_quarter`` count only from the
+point where the dividers are aligned, at most 8 core cycles after the pulse.
+The testbench applies each reset at its minimum length.
+
+.. list-table:: Reset lengths (filled from the RTL)
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Reset
+     - Terms
+     - Minimum low time
+   * - ``rst_core_n``
+     - half side blocks within 3 half cycles of the fall, core side clears
+       ``(from the RTL)`` core cycles after the fall (at least 8), then one
+       half cycle more
+     - ``(from the RTL)`` core cycles
+   * - ``rst_half_n``
+     - core side blocks within 3 core cycles of the fall, half side clears
+       ``(from the RTL)`` half cycles after the fall (at least 3), then one
+       half cycle more
+     - ``(from the RTL)`` half cycles
+   * - ``rst_quarter_n``
+     - one ``clk_quarter`` edge with the pin low (synchronous, no
+       synchronizer)
+     - 1 quarter cycle
+   * - full reset
+     - pulse at least 8 core cycles before the first release, and each pin
+       then held for its minimum after alignment
+     - ``(from the RTL)`` core cycles after the pulse
+
+Port partition pipeline
+-----------------------
+
+The partition runs one write as eight beats on ``clk_half``:
+
+#. Link receive. Input registers take one flit per cycle (``lnk_data``,
+   ``lnk_hdr``, ``lnk_sop``, ``lnk_eop``).
+#. CRC check. CRC-32 over the header word and the eight data beats, one beat
+   per cycle. The verdict is ready with the last beat.
+#. Filter. At beat 0 the sequence number is compared with the partition's
+   copy of the flow's head. Duplicates and out-of-window writes never enter
+   the FIFO, and their credits are returned as their words would have formed.
+#. Word assembly. Two beats form one 128-bit word.
+#. Ingress FIFO. Each entry holds the word, sop, eop, the CRC verdict (with eop)
+   and the 64-bit header (with sop). The depth is 12 entries planned, and 8 to
+   14 are accepted after trial synthesis. Binary pointers cross as timed
+   levels.
+#. Credits. One credit is one FIFO entry, returned on ``credit[1:0]``.
+#. Egress pass-through. The owner's 72-bit slice of the egress bus goes through
+   exactly two flop stages.
+#. Counters. Five 16-bit saturating counters, read by the top through
+   ``st_sel`` and ``st_data``.
+
+On the core side the read logic takes at most one word per core cycle into the
+partition output register (``iw_*``) and sends aborts for writes that cannot
+complete.
+
+FIFO depth
+~~~~~~~~~~
+
+At line rate a link fills one entry every 4 core cycles. The credit loop, from
+the core edge that frees an entry to the edge that writes the next word into
+it, runs through the half-side credit register, the sender's credit register,
+two beats on the link and the word write. That is about 5 half cycles, so about
+3 entries keep the link busy when the top never stalls. The rest of a 12-entry
+FIFO (9 entries, 36 core cycles at line rate) absorbs waits for the banks. The
+final depth is ``(from the RTL)`` and is set by the sustained-workload run
+(planned).
+
+Top pipeline
+------------
+
+* Clock unit (``u_clock``). Dividers, sync capture, phase counter and enables,
+  scan clock muxes and reset synchronizers.
+* Ingress crossbar (``clk_core``). One transport register per port beside its
+  partition, a second stage near the banks, then one arbiter per bank. Word
+  ``w`` of a write in group ``g = seq[0]`` goes to data bank ``(g, w)`` at index
+  ``{flow, seq[3:1]}``, and the header to address bank ``g`` at the same index.
+  Each bank serves one access per cycle. A scheduled delivery read goes first,
+  else one ingress write chosen round-robin over the ports that want it.
+* Slot state (``clk_core``). A claimed bit and a valid bit per slot (512 of
+  each) and 32 heads of 12 bits. The claim repeats the window check against
+  the top's head, with a bypass for a head advance in the same cycle.
+* Head scan (``clk_core``). A flow is ready when its head slot is valid. A
+  round-robin pick over 32 flows, at most one per two core cycles, commits the
+  head write, advances the head and clears the slot. Words 0 and 1 and the
+  address are read in the next cycle and words 2 and 3 in the cycle after.
+* Delivery (``clk_core``). Two 256-bit beats per write on a valid/ready port.
+* Head broadcast. Each head advance goes to all partitions with a fixed
+  latency of ``(from the RTL)`` core cycles, through one register copy per
+  partition.
+* Acks. The ack leaves once the bank reads are issued and the broadcast has
+  reached all head copies. It does not wait for delivery backpressure.
+* Registers (``clk_quarter``). A 32-bit AHB-Lite slave.
+
+Latency
+~~~~~~~
+
+Latency is counted on ``clk_core`` edges, from the edge that captures the last
+link beat in the partition's input register to the edge at which the first
+delivery beat is accepted. Both ends are capture edges, so one monitor sampling
+``lnk*`` and ``dlv*`` on ``clk_core`` measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Step (uncontended, ``dlv_ready`` high)
+     - Edge
+   * - last beat in the link input register
+     - 0
+   * - CRC verdict and last word written into the FIFO (``clk_half``)
+     - 2
+   * - write pointer seen on ``clk_core``, word in the partition output register
+     - 3
+   * - transport register beside the partition
+     - 4
+   * - crossbar register beside the banks, claim checks
+     - 5
+   * - bank write, valid set
+     - 6
+   * - head scan pick
+     - 7
+   * - bank read of words 0 and 1
+     - 8
+   * - delivery register, ``dlv_valid`` high
+     - 9
+   * - first delivery beat accepted
+     - 10
+
+The specification's limit is 13 cycles, which leaves 3 cycles for stages that
+the RTL adds. The count in the RTL is ``(from the RTL)``, and the latency run
+of the top testbench measures it (planned).
+
+Single flow
+~~~~~~~~~~~
+
+One flow alone must deliver a write every two core cycles over eight links.
+Its window holds 16 writes, so write S+16 can only be sent once S is acked, and
+its beat 0 must be captured within 32 core cycles of the capture of S's beat 0.
+
+We count from beat 0 of S at edge 0. Beat 7 is captured at edge 14. Let
+``L_pick`` be the edges from the last beat to the pick (7 in the table) and
+``L_ack`` the edges from the pick to the ack output register (3 planned:
+reads issued at pick + 2, head copies written by then). The sender registers
+the ack on ``clk_core`` at edge R = 14 + ``L_pick`` + ``L_ack`` + 1 and
+launches beat 0 on the next ``clk_half`` edge after R, which is captured two
+core cycles later. With the planned values R is 25, beat 0 leaves at 26 and is
+captured at 28.
+
+Since ``clk_half`` rises only at even edges, the capture is at edge
+2 * floor(R / 2) + 4, and the loop closes in 32 cycles when
+``L_pick`` + ``L_ack`` is at most 14. The planned values give 10, so 4 core cycles are
+spare. The head copy of the flow is updated at about edge 23, well before the
+filter reads it for S+16 at edge 28, so S+16 is in window.
+
+Throughput
+~~~~~~~~~~
+
+Each link at line rate brings one write per 16 core cycles, so eight links
+offer 16 writes per 32 core cycles. Delivery takes two cycles per write, so at
+most 16 leave per 32 cycles. The specification's floor of 15 leaves one write
+in 16 for bank conflicts and scan bubbles.
+
+The groups split the writes by ``seq[0]``, so each group takes 8 writes per
+32 cycles. Each write costs one write and one read on each of its group's four
+data banks and on its address bank, so each bank is busy 16 of 32 cycles on
+average. A delivery read always wins its bank, and a delayed ingress word waits
+in the bank-side stage of its port.
+
+Protocol models
+---------------
+
+The window, duplicate, claim, abort, head-broadcast and ack rules are checked
+in two Murphi models before their RTL, at the smallest size at which requests
+collide:
+
+* The message model has two senders' copies of one flow, two ports, the top,
+  the acks and the broadcast. A message that a state does not expect is an
+  error.
+* The slot-state model follows the claim, valid and pick pipeline cycle by
+  cycle, with its tables and only the stalls and bypasses given above.
+
+Both check ownership of a slot, data, order and deadlock. Their findings, the
+decisions they forced and what each model leaves out will be recorded here
+(planned). Each counterexample becomes a case of the top testbench.
+
+Floorplan
+---------
+
+The die is about 3:1 with the partitions in a row along the south edge. The
+main sizes follow from the cell estimates and the utilization targets.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+A partition holds about 3,500 flops (the 12-entry FIFO alone is 12 x 195 bits)
+at 0.29 um\ :sup:`2` (``DFFHQNx1``) and about 15,500 other cells at about
+0.08 um\ :sup:`2`. That is about 0.12 um\ :sup:`2` per cell, or 2,280
+um\ :sup:`2` for 19,000 cells. At 54% the core needs 4,220 um\ :sup:`2`. The
+width is fixed at 54 um by the row of eight below, so the height is 78.2 um,
+rounded up to 292 rows of 0.27 um (78.84 um). The planned outline is about
+54 x 79 um.
+
+The partition has 317 pins on its north edge (``iw_*`` 198, egress in 72,
+``hb_*`` 18, ``st_*`` 19, clocks, resets, test and scan 10) and 205 on its
+south edge (link 131, credits 2, egress out 72). On M5 (0.048 um pitch) the
+north pins use one track in three over 46 um of the 54 um edge. The clock pins
+sit in the middle of the north edge.
+
+Die
+~~~
+
+The top's utilization is counted as sign-off counts it, as top cells, SRAMs
+and partition outlines over the top's core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - eight partitions, 54 x 78.84 um
+     - 34,060
+   * - eight data banks, 16.72 x 84 um
+     - 11,240
+   * - two address banks, 16.72 x 42 um
+     - 1,400
+   * - 19,000 top cells at 0.12 um\ :sup:`2`
+     - 2,280
+   * - total
+     - 48,980
+
+At 52% this needs 94,200 um\ :sup:`2`, and at 3:1 the die is about
+532 x 177 um. We take 530 x 177 um. The height then divides as follows, south
+to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Band
+     - Height (um)
+   * - south strip for the top's south port buffers (11 rows)
+     - 3
+   * - partitions
+     - 79
+   * - channel for transport registers and head broadcast copies
+     - 6
+   * - SRAM band
+     - 84
+   * - delivery and ack registers along the north edge
+     - 5
+
+The die height is set by the partitions, the south strip and the 84 um SRAM
+column, so the top's logic lies beside the SRAMs.
+
+Channels and partition positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions are placed west to east in port order, all in R0. The
+specification allows channels of at most 12 um. Eight partitions and seven
+12 um channels take 516 um, which leaves 7 um at each end of a 530 um die, so
+partition ``n`` starts at x = 7 + 66n um. The channels carry the top's M1 to M6
+routes that cannot pass over a partition (the south strip's supply and feeds,
+and the spread of ``hb_*``, ``st_*`` and reset nets between neighbours).
+
+SRAM band
+~~~~~~~~~
+
+The ten macros are unrotated and placed in mirrored pairs whose M4 pin edges
+face a shared logic channel. Group 0 and ``u_addr_g0`` are on the west half,
+group 1 and ``u_addr_g1`` on the east half. A pair channel holds the 8-to-1
+write-data mux and the read-data registers of its two banks, about 440
+um\ :sup:`2` at 50%, so it is planned at 8 um. Each half is then two pairs
+(2 x 41.4 um), the address bank with its pins toward the centre, and 2 um
+halos, about 104 um. A 40 um centre column holds the bank-side crossbar
+stage, the slot state, the head scan and the clock unit at the die centre.
+The band is about 248 um wide, centred on the die. The macros block M1 to M4
+only.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Edge
+     - Clock
+     - Pins
+   * - south
+     - ``clk_half``
+     - ``lnk<n>_*`` and ``lnk<n>_credit`` below partition ``n``, and
+       ``egr<n>_out``
+   * - north
+     - ``clk_half``
+     - ``egr<n>_in`` directly above partition ``n``, routed straight south on
+       M5 and M7 with no flops in the top
+   * - north
+     - ``clk_core``
+     - ``dlv_*``, ``ack_*`` and ``dlv_ready`` above the centre of the band
+   * - west
+     - ``clk_quarter``, static and async
+     - AHB-Lite, ``clk_core``, ``div_sync``, the resets, ``scan_clk``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The AHB registers sit on the west side. Partitions route on M1 to M6 and the
+top on M1 to M7, with M7 as the only top layer over the partitions.
+
+Clock structure
+---------------
+
+The ``clk_core`` pin on the west edge feeds a buffered trunk to the clock unit
+at the die centre. The divider registers hang on an early branch there, exempt
+from the 595 ps target, at about 210 ps. The divider stage (clock-to-output and
+mux) adds about 140 ps, so the divided roots start at about 350 ps and have
+364 ps left to reach the far registers at 714 ps.
+
+Each partition's internal tree is budgeted at 150 ps for both clocks, so the
+top delivers ``clk_core`` to the partition pins at 445 ps and ``clk_half`` at
+564 ps. From the centre that is 235 ps of core tree and 214 ps of divided tree
+over the same distance. The offset between the two pins of each partition is
+held within 30 ps of 119 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Budget
+     - ``clk_core``
+     - divided clocks
+   * - insertion at register clock pins
+     - 595 ps
+     - 714 ps
+   * - arrival at partition pins
+     - 445 ps
+     - 564 ps
+   * - partition internal tree
+     - 150 ps
+     - 150 ps
+   * - skew inside a partition
+     - 50 ps
+     - 50 ps
+   * - spread of arrivals over the top's sinks and partition pins
+     - 50 ps
+     - 50 ps
+   * - offset between the pins of one partition
+     - 119 ps within 30 ps
+     -
+
+The skew of 100 ps per domain is split evenly between the partition tree and
+the top's delivery. At crossing registers the offset stays within 100 ps of
+119 ps.
+
+Inter-clock uncertainty of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition run, the partition sees ``clk_half`` at its pin with an ideal 119 ps
+offset, and OCV acts only on the two 150 ps internal trees. With 5% OCV that is
+0.05 x (150 + 150) = 15 ps. Flat, we assume only about 30 ps of the two paths
+is credited as common, because pessimism removal may not follow a path through
+the divider register. OCV then acts on 565 and 684 ps, giving
+0.05 x (565 + 684) = 62.5 ps. The difference is 47.5 ps, which we round to
+50 ps.
+
+The partition constraints therefore add 50 + 30 = 80 ps of setup and hold
+uncertainty between ``clk_core`` and ``clk_half`` (the 30 ps being the pin
+offset tolerance), so that its crossings also hold in the flat design. The
+flat timing of the first full pass checks this (planned).
+
+Power
+-----
+
+The partition grid is M1/M2 rails, M5 straps and M6 straps, which are the
+partition's supply pins. The top grid is rails, M5 and M6 straps, and M7 straps
+that cross the partitions' M6 pins and form the top's supply pins. M5 straps
+over the macros reach the SRAM supply stripes on M4.
+
+The static IR-drop limit is 3% per rail, or 18.9 mV at 0.63 V. The drops of the
+two levels add, because a partition's supply pins sit at the voltage that the
+top grid delivers, so the limit is shared out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Level
+     - Share
+     - Drop at 0.63 V
+   * - partition grid
+     - 1%
+     - 6.3 mV
+   * - top grid
+     - 2%
+     - 12.6 mV
+
+The top takes the larger share because it carries the current of all eight
+partitions, the SRAMs and its logic across 530 um. The SRAMs are analysed
+at 3 mW per 256x128 and 2 mW per 256x64 macro, 28 mW in all, or about 44 mA.
+The logic power comes from the sustained-workload activity (planned).
+
+Cell and utilization targets
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - Partition
+     - Top
+   * - utilization at the floorplan, from the scan-inserted netlist
+     - 54%
+     - 52%
+   * - SLVT cells, at most
+     - 25% (4,750 of 19,000)
+     - 25%
+   * - channels between partitions, at most
+     -
+     - 12 um
+
+The SLVT limit applies at each level and is counted over its standard cells.
+The sizes above are first estimates and are redone after the first synthesis.
+
+Targets
+-------
+
+Each target above is measured as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - Measured by
+   * - setup and hold in both modes at SS with OCV, hold also at FF
+     - sign-off timing of each level, flat timing across the hierarchy
+   * - insertion delay
+     - clock tree reports of the top
+   * - skew per domain and the offset at crossing registers
+     - sign-off skew check, and the routed report of the offset at every
+       crossing register
+   * - uncontended latency (``latency_cycles``)
+     - latency run of the top testbench
+   * - one flow alone (``single_flow_cycles_per_write``)
+     - single-flow run of the top testbench
+   * - all ports at line rate over 32 flows (``writes_per_32_cycles``)
+     - sustained run of the top testbench, which also gives the power activity
+   * - divider phase within eight core cycles of a reset or a pulse, with no
+       short phase
+     - four-state divider simulation
+
+The utilization and channel targets are held by the floorplan check in CI, and
+the SLVT share and the IR drop by sign-off. Every figure is planned until a run
+has measured it, and the run records name the run that made each figure.
