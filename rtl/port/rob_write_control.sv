@@ -1,0 +1,159 @@
+// Write framing, filter decision, word assembly and the FIFO write pointer.
+module rob_write_control
+  import rob_port_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  clear_n,
+
+  input  logic                  beat_valid,
+  input  logic                  beat_sop,
+  input  logic                  beat_eop,
+  input  logic [63:0]           beat_data,
+  input  logic [63:0]           beat_hdr,
+
+  input  logic                  crc_good,
+  input  logic                  in_window,
+  input  logic                  duplicate,
+  input  logic                  out_of_window,
+
+  input  logic                  core_ready,     // core side running and crossing open
+  input  logic                  core_stopped,   // core side in reset, FIFO discarded
+  input  pointer_t              read_seen,
+
+  output logic                  write_enable,
+  output logic [FIFO_DEPTH-1:0] write_select,
+  output logic [127:0]          write_word,
+  output logic [63:0]           write_header,
+  output logic                  write_sop,
+  output logic                  write_eop,
+  output logic                  write_good,
+
+  output pointer_t              write_pointer,
+  output logic                  write_open,     // sop word in the FIFO, write can still complete
+
+  output logic [1:0]            slot_return,
+
+  output logic                  count_accepted,
+  output logic                  count_crc_error,
+  output logic                  count_duplicate,
+  output logic                  count_out_of_window,
+  output logic                  count_protocol_error
+);
+
+  logic        in_write;
+  logic [2:0]  beat_next;        // index of the next beat of the open write
+  logic        keep;
+  logic [63:0] low_data;
+  logic [63:0] header;
+
+  logic        first;
+  logic        continuing;
+  logic        stray;
+  logic        last_beat;
+  logic        deciding;
+  logic        framing_error;
+  logic        word_done;
+  logic        open_slot;
+  logic        eligible;
+  logic        keep_word;
+  logic        fifo_full;
+  logic        overrun;
+
+  // BEAT CLASS
+  assign first         = beat_valid && beat_sop;
+  assign continuing    = beat_valid && !beat_sop && in_write;
+  assign stray         = beat_valid && !beat_sop && !in_write;
+  assign last_beat     = beat_next == 3'd7;
+  assign deciding      = beat_next == 3'd1;
+  assign framing_error = continuing && (beat_eop != last_beat);
+  assign word_done     = continuing && !framing_error && beat_next[0];
+  assign open_slot     = in_write && beat_next[0];
+
+  // FILTER AND ROOM
+  assign eligible  = keep && core_ready;
+  assign keep_word = word_done && eligible && (!deciding || in_window);
+  assign fifo_full = write_pointer[INDEX_BITS-1:0] == read_seen[INDEX_BITS-1:0]
+                  && write_pointer[INDEX_BITS] != read_seen[INDEX_BITS];
+  assign overrun   = keep_word && fifo_full;
+
+  // ENTRY WRITE
+  assign write_enable = keep_word && !fifo_full;
+  assign write_word   = {beat_data, low_data};
+  assign write_header = header;
+  assign write_sop    = deciding;
+  assign write_eop    = last_beat;
+  assign write_good   = last_beat && crc_good;
+
+  // SLOT CREDITS
+  // Every beat that opens a word slot (sop, beats 2, 4 and 6) was sent on a
+  // credit. A slot that never reaches the FIFO gives its credit back here, even
+  // one that found the FIFO full, so that a sender that overran its credits
+  // gets back exactly what it spent.
+  always_comb begin
+    if (first) begin
+      slot_return = {1'b0, open_slot} + {1'b0, beat_eop};
+    end else begin
+      slot_return = {1'b0, framing_error || (word_done && !write_enable)};
+    end
+  end
+
+  // EVENTS
+  assign count_accepted       = write_enable && last_beat && crc_good;
+  assign count_crc_error      = write_enable && last_beat && !crc_good;
+  assign count_duplicate      = word_done && deciding && eligible && duplicate;
+  assign count_out_of_window  = word_done && deciding && eligible && out_of_window;
+  assign count_protocol_error = (first && (in_write || beat_eop)) || framing_error || stray || overrun;
+
+  // LOW BEAT AND HEADER
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      low_data <= beat_data;
+      header   <= beat_hdr;
+    end
+  end
+
+  // FRAMING
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      in_write  <= 1'b0;
+      beat_next <= 3'd0;
+    end else if (first) begin
+      in_write  <= !beat_eop;
+      beat_next <= 3'd1;
+    end else if (continuing) begin
+      in_write  <= !framing_error && !last_beat;
+      beat_next <= beat_next + 3'd1;
+    end
+  end
+
+  // KEEP AND OPEN
+  always_ff @(posedge clk) begin
+    if (!clear_n || !core_ready) begin
+      keep <= 1'b0;
+    end else if (first) begin
+      keep <= 1'b1;
+    end else if (word_done) begin
+      keep <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear_n || !core_ready || first || framing_error || overrun) begin
+      write_open <= 1'b0;
+    end else if (write_enable) begin
+      write_open <= !last_beat;
+    end
+  end
+
+  // WRITE POINTER
+  always_ff @(posedge clk) begin
+    if (!clear_n || core_stopped) begin
+      write_pointer <= '0;
+      write_select  <= FIFO_DEPTH'(1);
+    end else if (write_enable) begin
+      write_pointer <= pointer_next(write_pointer);
+      write_select  <= {write_select[FIFO_DEPTH-2:0], write_select[FIFO_DEPTH-1]};
+    end
+  end
+
+endmodule
