@@ -1,0 +1,141 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.PHONY: FORCE help ci model port synth-port floorplan-port scan-port pins-port pdn-port gpl-port \
+        place-port abstract-port image-port check-port equiv-port early-port cts-port route-port final-port signoff-port \
+        signoff versions clean-port
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+
+include tools/tools.mk
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+-include flow/rob_top.mk
+
+help:
+	@echo "targets: synth-port floorplan-port place-port abstract-port image-port check-port equiv-port early-port ci model versions"
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and not
+# on new dates.
+define hash_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# PORT PARTITION SOURCES
+PORT_OUT := $(BUILD)/rob_port
+PORT_FLOW := flow/rob_port
+PORT_SDC := constraints/rob_port.func.sdc
+PORT_PACKAGES := $(sort $(wildcard rtl/common/*_pkg.sv rtl/port/*_pkg.sv))
+PORT_RTL := $(PORT_PACKAGES) $(filter-out $(PORT_PACKAGES),$(sort $(wildcard rtl/common/*.sv rtl/port/*.sv)))
+PORT_NETLIST := $(PORT_OUT)/synth/rob_port.v
+PORT_SETUP := $(PORT_FLOW)/config.tcl $(PORT_FLOW)/load.tcl $(PORT_SDC) tools/tools.mk
+
+# SYNTHESIS
+$(PORT_OUT)/synth.hash: FORCE
+	$(call hash_stamp,$@,$(PORT_RTL) $(PORT_SDC) tools/synth_rob_port.tcl tools/tools.mk,$(PORT_RTL))
+
+$(PORT_NETLIST): $(PORT_OUT)/synth.hash
+	@mkdir -p $(PORT_OUT)/logs
+	$(call synthesize,rob_port,$(PORT_OUT)/synth,$(PORT_SDC) $(PORT_RTL),$(PORT_OUT)/logs/synth.log)
+	@grep '^Note: \[FLOW-040\]' $(PORT_OUT)/logs/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before, and writes its own database and DEF. Its stamp holds
+# the previous DEF, its script and the shared setup, so an edit reruns that stage and those after it.
+define port_stage
+$(PORT_OUT)/$(1).hash: $(2) FORCE
+	$$(call hash_stamp,$$@,$(2) $(PORT_FLOW)/$(1).tcl $(PORT_SETUP) $(3))
+
+$(PORT_OUT)/$(1).odb $(PORT_OUT)/$(1).def &: $(PORT_OUT)/$(1).hash
+	@mkdir -p $(PORT_OUT)/logs
+	$$(call pnr,$(PORT_FLOW)/$(1).tcl,$(PORT_OUT)/logs/$(1).log)
+endef
+
+$(eval $(call port_stage,floorplan,$(PORT_NETLIST)))
+$(eval $(call port_stage,scan,$(PORT_OUT)/floorplan.def))
+$(eval $(call port_stage,pins,$(PORT_OUT)/scan.def))
+$(eval $(call port_stage,pdn,$(PORT_OUT)/pins.def))
+$(eval $(call port_stage,gpl,$(PORT_OUT)/pdn.def,$(PORT_FLOW)/stitch.tcl))
+$(eval $(call port_stage,place,$(PORT_OUT)/gpl.def))
+
+synth-port: $(PORT_NETLIST)
+floorplan-port: $(PORT_OUT)/pdn.def
+scan-port: $(PORT_OUT)/scan.def
+pins-port: $(PORT_OUT)/pins.def
+pdn-port: $(PORT_OUT)/pdn.def
+gpl-port: $(PORT_OUT)/gpl.def
+place-port: $(PORT_OUT)/place.def
+port: place-port abstract-port image-port
+
+# ABSTRACT
+# The Liberty views are written one corner a session, from the SDC without its driving cells.
+PORT_ABSTRACT := $(PORT_OUT)/abstract
+PORT_VIEW_SDC := $(PORT_ABSTRACT)/rob_port.view.sdc
+
+$(PORT_VIEW_SDC): $(PORT_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PORT_ABSTRACT)/abstract.hash: $(PORT_OUT)/place.def FORCE
+	$(call hash_stamp,$@,$(PORT_OUT)/place.def $(PORT_SDC) $(PORT_FLOW)/abstract.tcl $(PORT_SETUP))
+
+$(PORT_ABSTRACT)/rob_port.lef $(PORT_ABSTRACT)/rob_port_slow.lib &: $(PORT_ABSTRACT)/abstract.hash $(PORT_VIEW_SDC)
+	VIEW_CORNER=slow $(call pnr,$(PORT_FLOW)/abstract.tcl,$(PORT_OUT)/logs/abstract_slow.log)
+
+$(PORT_ABSTRACT)/rob_port_fast.lib: $(PORT_ABSTRACT)/abstract.hash $(PORT_VIEW_SDC)
+	VIEW_CORNER=fast $(call pnr,$(PORT_FLOW)/abstract.tcl,$(PORT_OUT)/logs/abstract_fast.log)
+
+abstract-port: $(PORT_ABSTRACT)/rob_port.lef $(PORT_ABSTRACT)/rob_port_slow.lib $(PORT_ABSTRACT)/rob_port_fast.lib
+
+# PICTURE
+$(PORT_OUT)/placed.png: $(PORT_OUT)/place.def $(PORT_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(PORT_FLOW)/image.tcl > $(PORT_OUT)/logs/image.log 2>&1
+
+image-port: $(PORT_OUT)/placed.png
+
+# FLOORPLAN AND SCAN CHECK
+check-port: $(PORT_OUT)/gpl.def $(PORT_FLOW)/check.tcl
+	$(call pnr,$(PORT_FLOW)/check.tcl,$(PORT_OUT)/logs/check.log)
+	@grep '^check:' $(PORT_OUT)/logs/check.log
+
+# EQUIVALENCE
+# The netlist after global placement holds the scan chains and is proved against the RTL with scan_en at 0.
+equiv-port: $(PORT_OUT)/gpl.def
+	$(call prove_port,$(PORT_OUT)/gpl.v,$(PORT_OUT)/synth/stages,$(PORT_OUT)/equiv,$(PORT_RTL),$(PORT_OUT)/logs/equiv.log)
+	@grep 'Verdict' $(PORT_OUT)/logs/equiv.log
+
+# EARLY SIGN-OFF
+early-port: $(PORT_OUT)/gpl.def
+	signoff run signoff/rob_port.toml --early $(PORT_OUT)/gpl.def
+
+# LATER STAGES
+cts-port route-port final-port signoff-port:
+	@echo "$@: this stage of the partition flow has no script yet" >&2
+	@exit 1
+
+# Other fragments add the levels that they sign off to SIGNOFF_TARGETS.
+signoff: signoff-port $(SIGNOFF_TARGETS)
+
+# CONTINUOUS INTEGRATION
+# Other fragments add their checks to CI_TARGETS.
+CI_TARGETS += gpl-port check-port equiv-port early-port
+ci: $(CI_TARGETS)
+
+# MODEL
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is not there" >&2
+	@exit 1
+endif
+
+versions:
+	@$(tool_versions)
+
+clean-port:
+	rm -rf $(PORT_OUT)

@@ -1,0 +1,96 @@
+{
+  "top": "rob_port",
+  "files": [
+    "rtl/port/rob_port_pkg.sv",
+    "rtl/common/rob_clock_mux.sv",
+    "rtl/common/rob_reset_sync.sv",
+    "rtl/common/rob_sync.sv",
+    "rtl/port/rob_crc32.sv",
+    "rtl/port/rob_credit.sv",
+    "rtl/port/rob_egress.sv",
+    "rtl/port/rob_filter.sv",
+    "rtl/port/rob_head_copy.sv",
+    "rtl/port/rob_ingress_fifo.sv",
+    "rtl/port/rob_link_input.sv",
+    "rtl/port/rob_port.sv",
+    "rtl/port/rob_port_counters.sv",
+    "rtl/port/rob_port_reset.sv",
+    "rtl/port/rob_read_control.sv",
+    "rtl/port/rob_write_control.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_half",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rob_top_tb",
+    "files": [
+      "rtl/top/rob_ahb_regs.sv",
+      "rtl/top/rob_clock_divider.sv",
+      "rtl/top/rob_clock_unit.sv",
+      "rtl/top/rob_core.sv",
+      "rtl/top/rob_core_ack.sv",
+      "rtl/top/rob_core_bank.sv",
+      "rtl/top/rob_core_bank_select.sv",
+      "rtl/top/rob_core_delivery.sv",
+      "rtl/top/rob_core_head_scan.sv",
+      "rtl/top/rob_core_port.sv",
+      "rtl/top/rob_core_round_robin.sv",
+      "rtl/top/rob_core_status.sv",
+      "rtl/top/rob_core_transport.sv",
+      "rtl/top/rob_sram_256x128.sv",
+      "rtl/top/rob_sram_256x64.sv",
+      "rtl/top/rob_top.sv",
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
+      "tb/rob_ref_pkg.sv",
+      "tb/rob_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rob_port/config.tcl",
+    "sdc": [
+      "constraints/rob_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,66 @@
+set out build/rob_port
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+# LIBRARIES
+set vts {RVT LVT}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+proc corner_libs {corner} {
+    global lib_dir vts
+    set libs {}
+    foreach vt $vts {
+        lappend libs \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $libs
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# FLOORPLAN
+# The width is fixed by the row of eight partitions along the south edge of the top. The height follows
+# from the scan-inserted cell area at the starting utilization.
+set die_width 54.0
+set core_margin 0.54
+set utilization 0.54
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+# One chain per clock tree, so no chain needs a lockup latch inside the partition.
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {
+    0 clk_core
+    1 clk_half
+}
+set scan_band_rows 4
+
+# PINS
+# All pins are on M5, one track in three, so the 317 north pins fit in 46 um of the 54 um edge.
+set pin_layer M5
+set pin_track_step 3
+set pin_corner_keepout 3.0
+set south_pins {lnk_valid lnk_sop lnk_eop lnk_data* lnk_hdr* credit* egr_out*}
+set clock_pins {clk_core clk_half}
+set clock_pin_spacing 1.92
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 6.48
+set m6_strap_width 0.288
+set m6_strap_pitch 6.48
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+
+# PLACEMENT
+set placement_density 0.62
