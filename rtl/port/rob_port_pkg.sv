@@ -1,7 +1,7 @@
 // FIFO size and pointer arithmetic shared by the port partition units.
 package rob_port_pkg;
 
-  localparam int FIFO_DEPTH   = 12;                   // entries, 8 to 14 accepted
+  localparam int FIFO_DEPTH   = 14;                   // entries, 8 to 14 accepted
   localparam int INDEX_BITS   = $clog2(FIFO_DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;       // wrap bit above the index
   localparam int COUNT_BITS   = $clog2(FIFO_DEPTH + 1);

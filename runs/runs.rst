@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner in ps,
+with scan flops, 5% OCV and the locked uncertainties. Each run has a record
+beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - port-synth-d12
+     - rob_port
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,012.8
+     - port-trial-depth.rst
+   * - port-place-d14
+     - rob_port
+     - detailed placement
+     - 0
+     - 0
+     - -81.7
+     - not routed
+     - not routed
+     - 2,715 (58%)
+     - port-trial-depth.rst
