@@ -1,0 +1,59 @@
+source flow/rob_top/settings.tcl
+read_views
+read_db $build/macros.odb
+read_timing
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+proc port_names {patterns} {
+    lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
+}
+
+proc span {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+}
+
+# LINK AND EGRESS
+# Link pins and the egress output of port n lie on the south edge below partition n, and its egress input on
+# the north edge directly above it. Egress inputs use M7, the only layer over the partitions.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rob_port"} continue
+    regexp {(\d+)$} [$inst getName] -> n
+    lassign [span $inst] west east
+    set_io_pin_constraint -region bottom:$west-$east \
+        -pin_names [port_names [list lnk${n}_* egr${n}_out*]]
+    set_io_pin_constraint -region top:$west-$east -pin_names [port_names egr${n}_in*]
+}
+
+# DELIVERY AND ACKS
+# North above the centre of the SRAM band, where the delivery and ack registers sit above the address banks.
+set addresses [lmap inst [$block getInsts] {
+    if {![string match *u_addr_g* [$inst getName]]} continue
+    set inst
+}]
+set centre_west [lindex [span [lindex $addresses 0]] 0]
+set centre_east [lindex [span [lindex $addresses end]] 1]
+if {$centre_west > $centre_east} { lassign [list $centre_east $centre_west] centre_west centre_east }
+set delivery_width 120.0
+set middle [expr {($centre_west + $centre_east) / 2}]
+set_io_pin_constraint -region top:[expr {$middle - $delivery_width / 2}]-[expr {$middle + $delivery_width / 2}] \
+    -pin_names [port_names {dlv_* ack_*}]
+
+# WEST EDGE
+# AHB-Lite in the upper half beside its registers, the clock at the height of the clock unit, and the sync,
+# reset and scan pins below it. rst_quarter_n goes with the bus, because it gates the bus outputs within the
+# bus budgets.
+set clock_y [expr {$die_height / 2}]
+set_io_pin_constraint -region left:[expr {$clock_y + 10}]-[expr {$die_height - 5}] \
+    -pin_names [port_names {ahb_* rst_quarter_n}]
+set_io_pin_constraint -region left:[expr {$clock_y - 3}]-[expr {$clock_y + 3}] -pin_names {clk_core scan_clk}
+set_io_pin_constraint -region left:5-[expr {$clock_y - 5}] \
+    -pin_names [port_names {div_sync rst_core_n rst_half_n test_mode scan_en scan_in* scan_out*}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers [list $pin_layer_vertical M7] -min_distance 2 \
+    -min_distance_in_tracks -corner_avoidance 2
+
+write_db $build/pins.odb
