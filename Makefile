@@ -3,7 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 .PHONY: FORCE help ci model port synth-port floorplan-port scan-port pins-port pdn-port gpl-port \
-        place-port abstract-port image-port check-port equiv-port early-port cts-port route-port final-port signoff-port \
+        place-port abstract-port image-port check-port equiv-port early-port cts-port route-port final-port gds-port \
+        views-port signoff-port \
         signoff versions clean-port
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -12,9 +13,11 @@ BUILD := build
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include flow/rob_top.mk
+-include checks/checks.mk
 
 help:
-	@echo "targets: synth-port floorplan-port place-port abstract-port image-port check-port equiv-port early-port ci model versions"
+	@echo "targets: synth-port floorplan-port place-port cts-port route-port final-port gds-port views-port image-port"
+	@echo "         signoff-port check-port equiv-port early-port ci model versions"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and not
@@ -62,6 +65,20 @@ $(eval $(call port_stage,pdn,$(PORT_OUT)/pins.def))
 $(eval $(call port_stage,gpl,$(PORT_OUT)/pdn.def,$(PORT_FLOW)/stitch.tcl))
 $(eval $(call port_stage,place,$(PORT_OUT)/gpl.def))
 
+# The stages from the clock tree on load both corners and the layout tool's own settings.
+PORT_LATE_SETUP := $(PORT_FLOW)/corners.tcl $(PNR_SETTINGS)
+$(eval $(call port_stage,cts,$(PORT_OUT)/place.def,$(PORT_LATE_SETUP)))
+$(eval $(call port_stage,route,$(PORT_OUT)/cts.def,$(PORT_LATE_SETUP)))
+$(eval $(call port_stage,final,$(PORT_OUT)/route.def,$(PORT_LATE_SETUP)))
+
+# EXTRACTION AND FINAL TIMING
+$(PORT_OUT)/report.hash: $(PORT_OUT)/final.def FORCE
+	$(call hash_stamp,$@,$(PORT_OUT)/final.def $(PORT_FLOW)/report.tcl $(PORT_SETUP) $(PORT_LATE_SETUP),)
+
+$(PORT_OUT)/final.spef: $(PORT_OUT)/report.hash
+	$(call pnr,$(PORT_FLOW)/report.tcl,$(PORT_OUT)/logs/report.log)
+	@grep -E '^(wns|tns|worst slack)' $(PORT_OUT)/logs/report.log
+
 synth-port: $(PORT_NETLIST)
 floorplan-port: $(PORT_OUT)/pdn.def
 scan-port: $(PORT_OUT)/scan.def
@@ -69,10 +86,31 @@ pins-port: $(PORT_OUT)/pins.def
 pdn-port: $(PORT_OUT)/pdn.def
 gpl-port: $(PORT_OUT)/gpl.def
 place-port: $(PORT_OUT)/place.def
+cts-port: $(PORT_OUT)/cts.def
+route-port: $(PORT_OUT)/route.def
+final-port: $(PORT_OUT)/final.def $(PORT_OUT)/final.spef
 port: place-port abstract-port image-port
 
-# ABSTRACT
-# The Liberty views are written one corner a session, from the SDC without its driving cells.
+# GDS
+# The platform's layer map and cell layouts are read where they lie.
+PORT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PORT_GDS_OPTIONS := -rd tech_file=$(PORT_PLATFORM)/KLayout/asap7.lyt \
+    -rd lef_files="$(addprefix $(PORT_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef)" \
+    -rd gds_files="$(addprefix $(PORT_PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)"
+
+$(PORT_OUT)/gds.hash: $(PORT_OUT)/final.def FORCE
+	$(call hash_stamp,$@,$(PORT_OUT)/final.def $(PORT_FLOW)/gds.py,$(PORT_GDS_OPTIONS))
+
+$(PORT_OUT)/final.gds: $(PORT_OUT)/gds.hash
+	klayout -zz -r $(PORT_FLOW)/gds.py $(PORT_GDS_OPTIONS) -rd def_file=$(PORT_OUT)/final.def -rd out_file=$@ \
+	    > $(PORT_OUT)/logs/gds.log 2>&1
+	@grep '^gds:' $(PORT_OUT)/logs/gds.log
+
+gds-port: $(PORT_OUT)/final.gds
+
+# HAND-OFF VIEWS
+# The Liberty views of the routed partition are written one corner a session, from the SDC without its
+# driving cells.
 PORT_ABSTRACT := $(PORT_OUT)/abstract
 PORT_VIEW_SDC := $(PORT_ABSTRACT)/rob_port.view.sdc
 
@@ -80,8 +118,8 @@ $(PORT_VIEW_SDC): $(PORT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PORT_ABSTRACT)/abstract.hash: $(PORT_OUT)/place.def FORCE
-	$(call hash_stamp,$@,$(PORT_OUT)/place.def $(PORT_SDC) $(PORT_FLOW)/abstract.tcl $(PORT_SETUP))
+$(PORT_ABSTRACT)/abstract.hash: $(PORT_OUT)/final.def $(PORT_OUT)/final.spef FORCE
+	$(call hash_stamp,$@,$(PORT_OUT)/final.def $(PORT_OUT)/final.spef $(PORT_SDC) $(PORT_FLOW)/abstract.tcl $(PORT_SETUP))
 
 $(PORT_ABSTRACT)/rob_port.lef $(PORT_ABSTRACT)/rob_port_slow.lib &: $(PORT_ABSTRACT)/abstract.hash $(PORT_VIEW_SDC)
 	VIEW_CORNER=slow $(call pnr,$(PORT_FLOW)/abstract.tcl,$(PORT_OUT)/logs/abstract_slow.log)
@@ -89,7 +127,8 @@ $(PORT_ABSTRACT)/rob_port.lef $(PORT_ABSTRACT)/rob_port_slow.lib &: $(PORT_ABSTR
 $(PORT_ABSTRACT)/rob_port_fast.lib: $(PORT_ABSTRACT)/abstract.hash $(PORT_VIEW_SDC)
 	VIEW_CORNER=fast $(call pnr,$(PORT_FLOW)/abstract.tcl,$(PORT_OUT)/logs/abstract_fast.log)
 
-abstract-port: $(PORT_ABSTRACT)/rob_port.lef $(PORT_ABSTRACT)/rob_port_slow.lib $(PORT_ABSTRACT)/rob_port_fast.lib
+views-port: $(PORT_ABSTRACT)/rob_port.lef $(PORT_ABSTRACT)/rob_port_slow.lib $(PORT_ABSTRACT)/rob_port_fast.lib
+abstract-port: views-port
 
 # PICTURE
 $(PORT_OUT)/placed.png: $(PORT_OUT)/place.def $(PORT_FLOW)/image.tcl
@@ -112,10 +151,9 @@ equiv-port: $(PORT_OUT)/gpl.def
 early-port: $(PORT_OUT)/gpl.def
 	signoff run signoff/rob_port.toml --early $(PORT_OUT)/gpl.def
 
-# LATER STAGES
-cts-port route-port final-port signoff-port:
-	@echo "$@: this stage of the partition flow has no script yet" >&2
-	@exit 1
+# SIGN-OFF
+signoff-port: $(PORT_NETLIST) $(PORT_OUT)/final.def $(PORT_OUT)/final.gds views-port
+	signoff run signoff/rob_port.toml
 
 # Other fragments add the levels that they sign off to SIGNOFF_TARGETS.
 signoff: signoff-port $(SIGNOFF_TARGETS)

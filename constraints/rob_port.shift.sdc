@@ -37,9 +37,16 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 # FUNCTIONAL PORTS (scan_clk)
 # The functional ports keep a budget in shift as well, so that no port is left untimed. Their registers in
 # the top shift on scan_clk too.
-set functional_inputs [get_ports {lnk_* egr_in* st_sel* iw_ready hb_* rst_core_n rst_half_n}]
+set functional_inputs [get_ports {lnk_* egr_in* st_sel* iw_ready hb_*}]
 set_input_delay {*}$scan -max 3000 $functional_inputs
 set_input_delay {*}$scan -min 0 $functional_inputs
 set functional_outputs [get_ports {credit* egr_out* st_data* iw_valid iw_data* iw_hdr* iw_sop iw_eop iw_good iw_abort}]
 set_output_delay {*}$scan -max 3000 $functional_outputs
 set_output_delay {*}$scan -min 0 $functional_outputs
+
+# RESETS
+# rst_core_n and rst_half_n stay raw asynchronous pins in shift, and reach only the D pins of their
+# synchronizers, which take SI while scan_en is 1. They are bounded as in functional mode and have no hold
+# check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_half_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_half_n}]

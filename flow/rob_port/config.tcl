@@ -64,3 +64,30 @@ set max_routing_layer M6
 
 # PLACEMENT
 set placement_density 0.62
+
+# CLOCK TREE
+# The partition's own trees have 150 ps of insertion and 50 ps of skew in the budget, and the skew bound
+# keeps 10 ps of that for routing. The buffers are LVT because clk_half, with 3,340 sinks, took 190 ps on
+# RVT ones. clk_half reaches its pin 119 ps after clk_core, as the SDC's source latency gives it.
+set clock_layer M5
+set clock_routing_layers M4-M6
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_pin_offset 119
+set balance_buffer BUFx4f_ASAP7_75t_L
+set balance_buffer_limit 8
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 20
+
+# GLOBAL ROUTE
+set routing_adjustment 0.25
+
+# EXTRACTION
+# The technology LEF gives the cuts no resistance. Extraction takes the platform's values (ohms per cut).
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
