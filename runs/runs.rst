@@ -38,3 +38,23 @@ beside this file.
      - not routed
      - 2,715 (58%)
      - port-trial-depth.rst
+   * - port-cts-d14
+     - rob_port
+     - clock tree and repair
+     - 0
+     - 0
+     - 20.0
+     - not routed
+     - not routed
+     - 2,823 (61%)
+     - port-route.rst
+   * - port-route-d14
+     - rob_port
+     - routed, filled, signed off
+     - 0
+     - 0
+     - 13.5
+     - 0
+     - 0
+     - 2,797.8 (61%)
+     - port-route.rst, port-crossings.rst

@@ -1,0 +1,15 @@
+name,figure,value
+rob_port,bench_writes_per_32_cycles,16
+rob_port,cell_area_um2,2797.84
+rob_port,core_area_um2,4658.02
+rob_port,die_area_um2,4811.4
+rob_port,excepted_endpoints,16
+rob_port,exceptions,7
+rob_port,hold_slack_ns,0.013548
+rob_port,max_delays_ns,1
+rob_port,period_ns,1
+rob_port,power_mw,5.13227
+rob_port,setup_slack_ns,0.133382
+rob_port,synth_cells,14919
+rob_port,timed_endpoints,20413
+rob_port,wire_length_um,140240
