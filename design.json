@@ -23,7 +23,8 @@
       "+test=ahb +seed=3",
       "+test=resets_alone +seed=4",
       "+test=resets_all +seed=5",
-      "+test=div_sync +seed=6"
+      "+test=div_sync +seed=6",
+      "+test=saturation +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,22 +46,7 @@
   "bench": {
     "top": "rob_top_tb",
     "files": [
-      "rtl/top/rob_ahb_regs.sv",
-      "rtl/top/rob_clock_divider.sv",
-      "rtl/top/rob_clock_unit.sv",
-      "rtl/top/rob_core.sv",
-      "rtl/top/rob_core_ack.sv",
-      "rtl/top/rob_core_bank.sv",
-      "rtl/top/rob_core_bank_select.sv",
-      "rtl/top/rob_core_delivery.sv",
-      "rtl/top/rob_core_head_scan.sv",
-      "rtl/top/rob_core_port.sv",
-      "rtl/top/rob_core_round_robin.sv",
-      "rtl/top/rob_core_status.sv",
-      "rtl/top/rob_core_transport.sv",
-      "rtl/top/rob_sram_256x128.sv",
-      "rtl/top/rob_sram_256x64.sv",
-      "rtl/top/rob_top.sv",
+      "rtl/top/*.sv",
       "tb/models/fakeram_256x128.v",
       "tb/models/fakeram_256x64.v",
       "tb/rob_ref_pkg.sv",
@@ -72,7 +57,15 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=single_flow +seed=1",
+      "+test=errors +seed=2",
+      "+test=ahb +seed=3",
+      "+test=resets_alone +seed=4",
+      "+test=resets_all +seed=5",
+      "+test=div_sync +seed=6",
+      "+test=saturation +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -204,6 +204,7 @@ module rob_top_tb;
   int sync_edge;              // edge at which div_sync was last sampled high
   int errors;
   int max_errors;
+  int watchdog_cycles;
 
   initial begin
     period_ns = 1.0;
@@ -219,7 +220,7 @@ module rob_top_tb;
 
   always @(posedge clk_core) begin
     cycle++;
-    if (cycle > WATCHDOG_CYCLES) begin
+    if (cycle > watchdog_cycles) begin
       report_state();
       $display("BENCH FAIL watchdog at cycle %0d", cycle);
       $finish;
@@ -301,7 +302,8 @@ module rob_top_tb;
     SHAPE_EARLY_EOP,
     SHAPE_LATE_EOP,
     SHAPE_NO_SOP,
-    SHAPE_NO_CREDIT
+    SHAPE_NO_CREDIT,
+    SHAPE_SOP_ONLY              // beats 0 and 1, then the next sop cuts it
   } shape_e;
 
   typedef struct {
@@ -333,9 +335,12 @@ module rob_top_tb;
   int normal_copies [PORTS];
   int probe_port;
   int probe_beat;
+  int cut_left [PORTS];       // cut writes still to send, the last one closed by an early eop
+  int cut_sent [PORTS];
 
   logic [71:0] egr_history [PORTS][2];
   int egr_steps [PORTS];
+  bit egress_hold;            // egr_in driven by the sequencer
 
   // RESET STATE
 
@@ -383,6 +388,10 @@ module rob_top_tb;
   bit quarter_assert_request;
   bit quarter_release_request;
   bit quarter_probe;          // CTRL writes offered while rst_quarter_n is asserted
+  bit ahb_stream;             // back-to-back reads of ID with the bus inputs held still
+  bit quarter_watch;
+  logic quarter_level;
+  int quarter_edges [$];      // core edges after which ahb_hreadyout changed
 
   // SENDER SCHEDULER
 
@@ -486,6 +495,8 @@ module rob_top_tb;
   endfunction
 
   function automatic int copy_last_beat(shape_e shape);
+    if (shape == SHAPE_SOP_ONLY)
+      return 1;
     if (shape == SHAPE_NO_EOP || shape == SHAPE_EARLY_EOP)
       return 3;
     return 7;
@@ -519,6 +530,13 @@ module rob_top_tb;
           return 0;
       end
       void'(directed[p].pop_front());
+      build_copy(p, c);
+      return 1;
+    end
+    if (cut_left[p] > 0) begin
+      c = make_copy(p, cut_sent[p] % WINDOW, cut_left[p] == 1 ? SHAPE_EARLY_EOP : SHAPE_SOP_ONLY, 0);
+      cut_left[p]--;
+      cut_sent[p]++;
       build_copy(p, c);
       return 1;
     end
@@ -628,6 +646,7 @@ module rob_top_tb;
     case (shape)
       SHAPE_NO_EOP: lnk_eop[p] <= 1'b0;
       SHAPE_LATE_EOP: lnk_eop[p] <= 1'b0;
+      SHAPE_SOP_ONLY: lnk_eop[p] <= 1'b0;
       default: lnk_eop[p] <= (b == last);
     endcase
     if (b == 0 || (shape == SHAPE_NO_SOP && b == 1))
@@ -791,6 +810,17 @@ module rob_top_tb;
       rst_quarter_n <= 1'b1;
     end
 
+    // Inputs that never change stay valid wherever the clk_quarter edges fall, so the stream can
+    // run while the dividers realign. Every read then toggles ahb_hreadyout at each clk_quarter edge.
+    if (ahb_stream) begin
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= 1'b0;
+      ahb_haddr <= REG_ID;
+      ahb_hsize <= 3'd2;
+      return;
+    end
+
     // data phase
     if (ahb_in_data) begin
       if (ahb_first_data && ahb_current.write)
@@ -832,15 +862,33 @@ module rob_top_tb;
     end
   endtask
 
+  // CLK_QUARTER EDGE MONITOR
+
+  task automatic quarter_monitor_step();
+    if (ahb_hreadyout !== quarter_level) begin
+      quarter_edges.push_back(cycle);
+      if (ahb_hreadyout === 1'b1 && ahb_hrdata !== ID_VALUE)
+        fail($sformatf("a streamed read of ID returned %h", ahb_hrdata));
+      quarter_level = ahb_hreadyout;
+    end
+  endtask
+
   // ENGINE
+
+  int first_port;
 
   always @(negedge clk_core) begin
     if (engine_on) begin
+      if (quarter_watch)
+        quarter_monitor_step();
       core_step();
+      // The senders take turns from a random port, so that every flow crosses every partition.
       if (half_edge(cycle + 1)) begin
-        for (int p = 0; p < PORTS; p++) begin
-          link_step(p);
-          egress_step(p);
+        first_port = $urandom_range(PORTS - 1, 0);
+        for (int i = 0; i < PORTS; i++) begin
+          link_step((first_port + i) % PORTS);
+          if (!egress_hold)
+            egress_step((first_port + i) % PORTS);
         end
       end
       if (phase_of(cycle) == 2)
@@ -852,8 +900,8 @@ module rob_top_tb;
 
   function automatic void report_state();
     for (int p = 0; p < PORTS; p++)
-      $display("port %0d: credits %0d, busy %0d, beat %0d, queued %0d", p, credits.available[p], link_busy[p], link_beat[p],
-               directed[p].size());
+      $display("port %0d: credits %0d, busy %0d, beat %0d, queued %0d, cut writes left %0d", p, credits.available[p], link_busy[p],
+               link_beat[p], directed[p].size(), cut_left[p]);
     for (int f = 0; f < FLOWS; f++)
       if (tx_enable[f])
         $display("flow %0d: sent %0d of %0d, sender base %0d, delivered %0d, acked %0d", f, tx_next[f], tx_limit[f], tx_base[f],
@@ -862,6 +910,8 @@ module rob_top_tb;
 
   // The sequencer acts a quarter period after a rising edge, clear of both the design and the engine.
   task automatic wait_cycles(int count);
+    if (count <= 0)
+      return;
     repeat (count) @(posedge clk_core);
     #(period_ns / 4.0);
   endtask
@@ -1042,6 +1092,39 @@ module rob_top_tb;
     end
   endtask
 
+  // CLK_QUARTER PHASE CHECK
+
+  task automatic quarter_watch_start();
+    ahb_stream = 1;
+    wait_cycles(12);
+    quarter_edges.delete();
+    quarter_level = ahb_hreadyout;
+    quarter_watch = 1;
+  endtask
+
+  // A realigning divider may only lengthen a phase, so no two clk_quarter edges are closer than 4 core
+  // cycles, and from 8 core cycles after the pulse every edge is in the new sync phase.
+  task automatic quarter_watch_stop(string what, int pulse_edge);
+    int aligned;
+    quarter_watch = 0;
+    aligned = 0;
+    for (int i = 1; i < quarter_edges.size(); i++)
+      if (quarter_edges[i] - quarter_edges[i - 1] < 4)
+        fail($sformatf("%s: clk_quarter edges at %0d and %0d, a short phase", what, quarter_edges[i - 1], quarter_edges[i]));
+    foreach (quarter_edges[i]) begin
+      if (quarter_edges[i] >= pulse_edge + SYNC_SETTLE_CYCLES) begin
+        aligned++;
+        if (phase_of(quarter_edges[i]) != 0)
+          fail($sformatf("%s: clk_quarter edge at %0d, %0d core cycles after the pulse at %0d, is out of phase", what,
+                         quarter_edges[i], quarter_edges[i] - pulse_edge, pulse_edge));
+      end
+    end
+    if (aligned < 3)
+      fail($sformatf("%s: %0d clk_quarter edges seen after the pulse settled", what, aligned));
+    ahb_stream = 0;
+    wait_cycles(12);
+  endtask
+
   // RESETS
 
   function automatic void new_epoch();
@@ -1128,6 +1211,61 @@ module rob_top_tb;
     pulse_sync(sync_offset);
     wait_cycles(SYNC_LEAD_CYCLES);
     wait_until_edge(start + length);
+    half_reset_release();
+    core_reset_release();
+    egress_restart();
+    egress_check = 1;
+    quarter_release_request = 1;
+    while (quarter_release_request)
+      wait_cycles(1);
+  endtask
+
+  task automatic egress_expect(string what, logic [71:0] value [PORTS]);
+    for (int p = 0; p < PORTS; p++)
+      if (egr_out[p] !== value[p])
+        fail($sformatf("%s: egress %0d shows %h, expected %h", what, p, egr_out[p], value[p]));
+  endtask
+
+  // With test_mode set, every root runs on scan_clk, so the egress stages move once per scan_clk
+  // cycle. The check runs inside a full reset, and the pulse that ends it sets the divider phase again.
+  task automatic scan_clock_check();
+    logic [71:0] first [PORTS];
+    logic [71:0] second [PORTS];
+    rst_quarter_n <= 1'b0;
+    ahb_in_data = 0;
+    ahb_queue.delete();
+    ahb_done = ahb_tickets;
+    half_reset_assert();
+    core_reset_assert();
+    egress_check = 0;
+    egress_hold = 1;
+    wait_cycles(RESET_CORE_CYCLES);
+    test_mode = 1'b1;
+
+    @(posedge scan_clk);
+    #1.25;
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = {$urandom(), $urandom(), $urandom()};
+      second[p] = ~first[p];
+      egr_in[p] = first[p];
+    end
+    repeat (2) @(posedge scan_clk);
+    #1.25;
+    egress_expect("two scan_clk cycles after the first value", first);
+    for (int p = 0; p < PORTS; p++)
+      egr_in[p] = second[p];
+    @(posedge scan_clk);
+    #1.25;
+    egress_expect("one scan_clk cycle after the second value", first);
+    @(posedge scan_clk);
+    #1.25;
+    egress_expect("two scan_clk cycles after the second value", second);
+
+    test_mode = 1'b0;
+    egress_hold = 0;
+    wait_cycles(4);
+    pulse_sync(0);
+    wait_cycles(SYNC_LEAD_CYCLES + 2 * RESET_HALF_CYCLES);
     half_reset_release();
     core_reset_release();
     egress_restart();
@@ -1333,6 +1471,76 @@ module rob_top_tb;
              top_now[1] - top_snapshot[1], top_now[2] - top_snapshot[2]);
   endtask
 
+  // A bad write frees slot {21, g} while a copy of the valid write in slot {20, g} is checked, with the
+  // copy started 0 to 12 clk_half cycles after the bad one, alone or behind a claim of flow 22 that
+  // holds the claim check for a cycle. The copy always finds its slot valid, so it is a held duplicate.
+  task automatic free_meets_duplicate_sweep();
+    int flow_valid;
+    int flow_bad;
+    int flow_other;
+    int sweeps;
+    int others;
+    int port_now [PORTS][5];
+    int top_now [4];
+    flow_valid = 20;
+    flow_bad = 21;
+    flow_other = 22;
+    sweeps = 0;
+    others = 0;
+    set_auto_ports(0);
+    disable_flows();
+    progress_check = 0;
+    reg_write(REG_CTRL, 32'h0);
+    tx_flow_start(flow_valid, 0, 2);
+    tx_enable[flow_valid] = 0;
+    for (int i = 0; i < 2; i++) begin
+      copy_t c;
+      c = make_copy(flow_valid, claim_write(flow_valid), SHAPE_NORMAL, 1);
+      directed[i].push_back(c);
+      wait_ticket(c.ticket);
+    end
+    wait_cycles(60);
+    reg_expect(reg_slots(flow_valid), 32'h0000_0003);
+    take_snapshot();
+
+    for (int g = 0; g < 2; g++) begin
+      for (int behind = 0; behind < 2; behind++) begin
+        for (int k = 0; k <= 12; k++) begin
+          copy_t bad;
+          copy_t copy;
+          bad = make_copy(flow_bad, g, SHAPE_BAD_CRC, 1);
+          copy = make_copy(flow_valid, g, SHAPE_NORMAL, 1);
+          directed[0].push_back(bad);
+          wait_cycles(2 * k);
+          if (behind) begin
+            directed[2].push_back(make_copy(flow_other, 2 + g, SHAPE_NORMAL, 1));
+            others++;
+          end
+          directed[1].push_back(copy);
+          wait_ticket(copy.ticket);
+          wait_ticket(bad.ticket);
+          wait_cycles(60);
+          sweeps++;
+        end
+      end
+    end
+
+    read_counters(port_now, top_now);
+    if (top_now[1] - top_snapshot[1] != sweeps + others - 2)
+      fail($sformatf("free meets duplicate: HELD_DUP went up by %0d, expected %0d", top_now[1] - top_snapshot[1], sweeps + others - 2));
+    if (top_now[3] - top_snapshot[3] != sweeps)
+      fail($sformatf("free meets duplicate: FREED went up by %0d, expected %0d", top_now[3] - top_snapshot[3], sweeps));
+    if (port_now[0][EVENT_CRC] - counter_snapshot[0][EVENT_CRC] != sweeps)
+      fail("free meets duplicate: port 0 did not count every bad CRC");
+    reg_expect(reg_slots(flow_valid), 32'h0000_0003);
+    reg_expect(reg_slots(flow_bad), 32'h0);
+    reg_expect(reg_slots(flow_other), 32'h0000_000C);
+    reg_write(REG_CTRL, 32'h1);
+    progress_check = 1;
+    wait_flow(flow_valid, 2, 200);
+    set_auto_ports(1);
+  endtask
+
   // Window edges around the wrap of the sequence space, checked on a quiet flow whose head is known.
   task automatic window_edge_checks(int f);
     int h;
@@ -1400,6 +1608,7 @@ module rob_top_tb;
     window_edge_checks(f);
 
     late_copy_sweep();
+    free_meets_duplicate_sweep();
 
     // bad copies, duplicates and backpressure
     random_bad_percent = 8;
@@ -1680,7 +1889,10 @@ module rob_top_tb;
     start_traffic(FLOWS, 100000);
     wait_cycles(300);
     for (int i = 0; i < 4; i++) begin
+      quarter_watch_start();
       pulse_sync(0);
+      wait_cycles(24);
+      quarter_watch_stop("div_sync in the current phase", sync_edge);
       wait_cycles(150 + 13 * i);
     end
     for (int i = 0; i < 6; i++) begin
@@ -1695,16 +1907,119 @@ module rob_top_tb;
         wait_cycles(1);
       end
       egress_check = 0;
+      quarter_watch_start();
       pulse_sync(1 + i % 3);
-      wait_cycles(SYNC_SETTLE_CYCLES + 2);
+      wait_cycles(24);
+      quarter_watch_stop($sformatf("div_sync %0d core cycles off the phase", 1 + i % 3), sync_edge);
       egress_restart();
       egress_check = 1;
       links_on = 1;
       reg_expect(REG_ID, ID_VALUE);
       wait_cycles(200);
     end
+
+    // scan clock in a full reset
+    links_on = 0;
+    while (!(ports_idle() && credits_full() && ahb_queue.size() == 0 && !ahb_in_data))
+      wait_cycles(1);
+    scan_clock_check();
+    links_on = 1;
+    reg_expect(REG_CTRL, 32'h1, 32'h1);
     extend_flows(24);
     drain("div_sync", 8000);
+  endtask
+
+  // Head copies just out of reset on every port, then enough cut writes to saturate FREED.
+  task automatic run_saturation();
+    int tickets [PORTS];
+    int cut_writes;
+    int limit;
+    ready_percent = 100;
+    retry_timeout = 0;
+    set_auto_ports(0);
+    disable_flows();
+    take_snapshot();
+
+    // window edges against a head copy of 0
+    for (int p = 0; p < PORTS; p++) begin
+      copy_t c;
+      int f;
+      f = 16 + p;
+      tx_flow_start(f, 0, 0);
+      tx_enable[f] = 0;
+      directed[p].push_back(make_copy(f, WINDOW - 1, SHAPE_NORMAL, 1));
+      directed[p].push_back(make_copy(f, WINDOW, SHAPE_NORMAL, 0));
+      c = make_copy(f, -1, SHAPE_NORMAL, 0);
+      directed[p].push_back(c);
+      tickets[p] = c.ticket;
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_ticket(tickets[p]);
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      check_delta("seq 15 at head 0", p, EVENT_ACCEPTED, 1, 1);
+      check_delta("seq 16 at head 0", p, EVENT_OUT_OF_WINDOW, 1, 1);
+      check_delta("seq 4095 at head 0", p, EVENT_DUPLICATE, 1, 1);
+    end
+    reg_expect(reg_slots(16), 32'h0000_8000);
+
+    // cut writes on flows 0 to 7, each claiming a free slot that its abort frees again
+    watchdog_cycles = cycle + 3 * WATCHDOG_CYCLES;
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    wait_cycles(20);
+    take_snapshot();
+    for (int t = 0; t < 4; t++)
+      if (top_snapshot[t] != 0)
+        fail($sformatf("top counter %0d reads %0d after COUNTER_CLEAR", t, top_snapshot[t]));
+    cut_writes = 8193;
+    for (int p = 0; p < PORTS; p++) begin
+      cut_sent[p] = p;
+      cut_left[p] = cut_writes;
+    end
+    limit = cycle + 200000;
+    while (!ports_idle() || cut_left.sum() != 0) begin
+      if (cycle > limit) begin
+        fail("cut writes did not finish");
+        break;
+      end
+      wait_cycles(64);
+    end
+    // The FIFOs are full at the end, and the top works through them at about one write a cycle.
+    wait_cycles(400);
+    reg_expect(REG_FREED, 32'hFFFF, 32'hFFFF);
+    reg_expect(REG_HELD_DUP, 32'h0, 32'hFFFF);
+    reg_expect(REG_LATE, 32'h0, 32'hFFFF);
+    reg_expect(REG_DELIVERED, 32'h0, 32'hFFFF);
+    for (int p = 0; p < PORTS; p++) begin
+      check_delta("cut writes", p, EVENT_PROTOCOL, cut_writes, cut_writes);
+      check_delta("cut writes", p, EVENT_ACCEPTED, 0, 0);
+      check_delta("cut writes", p, EVENT_CRC, 0, 0);
+      reg_expect(reg_slots(p), 32'h0);
+    end
+
+    // only a 1 written to COUNTER_CLEAR clears
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_FREED, 32'hFFFF_FFFF);
+    reg_write(reg_head(0), 32'hFFFF_FFFF);
+    reg_write(reg_slots(0), 32'hFFFF_FFFF);
+    reg_write(reg_port(0, EVENT_PROTOCOL), 32'hFFFF_FFFF);
+    reg_write(REG_COUNTER_CLEAR, 32'hFFFF_FFFE);
+    wait_cycles(40);
+    reg_expect(REG_FREED, 32'hFFFF, 32'hFFFF);
+    reg_expect(reg_head(0), 32'h0, 32'hFFF);
+    reg_expect(reg_slots(0), 32'h0);
+    reg_expect(REG_CTRL, 32'h1, 32'h1);
+    check_delta("read-only write", 0, EVENT_PROTOCOL, cut_writes, cut_writes);
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    wait_cycles(40);
+    reg_expect(REG_FREED, 32'h0, 32'hFFFF);
+
+    // the bridge still takes every flow
+    start_traffic(FLOWS, 24);
+    drain("after saturation", 6000);
+    check_rest_registers(1);
   endtask
 
   // MAIN
@@ -1714,6 +2029,7 @@ module rob_top_tb;
     errors = 0;
     max_errors = 20;
     cycle = 0;
+    watchdog_cycles = WATCHDOG_CYCLES;
     sync_edge = 0;
     engine_on = 0;
     links_on = 0;
@@ -1748,6 +2064,10 @@ module rob_top_tb;
     quarter_assert_request = 0;
     quarter_release_request = 0;
     quarter_probe = 0;
+    ahb_stream = 0;
+    quarter_watch = 0;
+    quarter_level = 1'b1;
+    egress_hold = 0;
     for (int f = 0; f < FLOWS; f++) begin
       tx_epoch[f] = 0;
       tx_base[f] = 0;
@@ -1765,6 +2085,8 @@ module rob_top_tb;
       link_beat[p] = 0;
       link_first[p] = 0;
       normal_copies[p] = 0;
+      cut_left[p] = 0;
+      cut_sent[p] = 0;
       egr_steps[p] = 0;
       egr_history[p][0] = 72'h0;
       egr_history[p][1] = 72'h0;
@@ -1818,6 +2140,7 @@ module rob_top_tb;
       "resets_alone": run_resets_alone();
       "resets_all": run_resets_all();
       "div_sync": run_div_sync();
+      "saturation": run_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
