@@ -1,0 +1,21 @@
+// Wrapper around one 256x128 single-port data bank macro.
+module rob_sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // rdata is valid in the cycle after a read with ce high and we low
+  fakeram_256x128 u_sram (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+endmodule
