@@ -50,6 +50,7 @@ module rob_core (
 );
 
   localparam int PORTS = 8;
+  localparam int QUEUE_DEPTH = 2;   // entries of the bank-side queue in rob_core_port
 
   // PORT SIGNALS
   logic [PORTS-1:0]        word_valid;
@@ -59,6 +60,7 @@ module rob_core (
   logic [PORTS-1:0]        word_eop;
   logic [PORTS-1:0]        word_good;
   logic [PORTS-1:0]        word_abort;
+  logic [PORTS-1:0]        credit_return;
 
   logic [PORTS-1:0][7:0]   port_request;
   logic [PORTS-1:0][7:0]   port_grant;
@@ -93,6 +95,7 @@ module rob_core (
   logic [1:0][PORTS-1:0]  group_done;
   logic [1:0]             group_ok;
   logic [1:0][PORTS-1:0]  claim_write;
+  logic [1:0][PORTS-1:0]  claim_source;
   logic [1:0][7:0]        claim_addr;
   logic [1:0]             claim_commit;
   logic [1:0][31:0]       claim_commit_flow;
@@ -115,31 +118,30 @@ module rob_core (
 
   // TRANSPORT AND BANK-SIDE STAGES
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    rob_core_transport u_transport (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .iw_valid   (iw_valid[p]),
-      .iw_ready   (iw_ready[p]),
-      .iw_data    (iw_data[p]),
-      .iw_hdr     (iw_hdr[p]),
-      .iw_sop     (iw_sop[p]),
-      .iw_eop     (iw_eop[p]),
-      .iw_good    (iw_good[p]),
-      .iw_abort   (iw_abort[p]),
-      .word_valid (word_valid[p]),
-      .word_data  (word_data[p]),
-      .word_hdr   (word_hdr[p]),
-      .word_sop   (word_sop[p]),
-      .word_eop   (word_eop[p]),
-      .word_good  (word_good[p]),
-      .word_abort (word_abort[p])
+    rob_core_transport #(.DEPTH(QUEUE_DEPTH)) u_transport (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .iw_valid      (iw_valid[p]),
+      .iw_ready      (iw_ready[p]),
+      .iw_data       (iw_data[p]),
+      .iw_hdr        (iw_hdr[p]),
+      .iw_sop        (iw_sop[p]),
+      .iw_eop        (iw_eop[p]),
+      .iw_good       (iw_good[p]),
+      .iw_abort      (iw_abort[p]),
+      .credit_return (credit_return[p]),
+      .word_valid    (word_valid[p]),
+      .word_data     (word_data[p]),
+      .word_hdr      (word_hdr[p]),
+      .word_sop      (word_sop[p]),
+      .word_eop      (word_eop[p]),
+      .word_good     (word_good[p]),
+      .word_abort    (word_abort[p])
     );
 
     rob_core_port u_port (
       .clk          (clk),
       .rst_n        (rst_n),
-      .iw_valid     (iw_valid[p]),
-      .iw_ready     (iw_ready[p]),
       .word_valid   (word_valid[p]),
       .word_data    (word_data[p]),
       .word_hdr     (word_hdr[p]),
@@ -163,7 +165,8 @@ module rob_core (
       .claim_done    (claim_done[p]),
       .claim_ok      (claim_ok[p]),
       .free_request  (free_request[p]),
-      .free_grant    (free_grant[p])
+      .free_grant    (free_grant[p]),
+      .credit_return (credit_return[p])
     );
   end
 
@@ -183,9 +186,12 @@ module rob_core (
   for (genvar b = 0; b < 8; b++) begin : g_bank
     if (b % 4 == 0) begin : g_claim_bank
       rob_core_bank_select #(.WIDTH(128), .PORTS(PORTS)) u_select (
+        .clk       (clk),
+        .rst_n     (rst_n),
         .read      (bank_read[b]),
         .read_addr (read_addr),
         .grant     (claim_write[b/4]),
+        .select    (claim_source[b/4]),
         .port_addr ({PORTS{claim_addr[b/4]}}),
         .port_data (port_data),
         .ce        (bank_ce[b]),
@@ -193,7 +199,8 @@ module rob_core (
         .addr      (bank_addr[b]),
         .wdata     (bank_wdata[b])
       );
-      assign bank_grant[b] = claim_write[b/4];
+      // A claimed word 0 leaves its queue through claim_done, so the port sees no grant here.
+      assign bank_grant[b] = '0;
     end else begin : g_word_bank
       rob_core_bank #(.PORTS(PORTS)) u_bank (
         .clk       (clk),
@@ -214,9 +221,12 @@ module rob_core (
 
   for (genvar g = 0; g < 2; g++) begin : g_addr
     rob_core_bank_select #(.WIDTH(64), .PORTS(PORTS)) u_addr (
+      .clk       (clk),
+      .rst_n     (rst_n),
       .read      (addr_read[g]),
       .read_addr (read_addr),
       .grant     (claim_write[g]),
+      .select    (claim_source[g]),
       .port_addr ({PORTS{claim_addr[g]}}),
       .port_data (port_hdr),
       .ce        (addr_ce[g]),
@@ -256,6 +266,7 @@ module rob_core (
       .event_index    (event_index[g]),
       .read           (bank_read[4*g]),
       .write_grant    (claim_write[g]),
+      .write_select   (claim_source[g]),
       .write_addr     (claim_addr[g]),
       .claim_done     (group_done[g]),
       .claim_ok       (group_ok[g]),
@@ -300,11 +311,13 @@ module rob_core (
     .clk         (clk),
     .rst_n       (rst_n),
     .ready       (ready),
+    .head        (head),
     .pick_enable (pick_enable),
     .room        (room),
     .pick_valid  (pick_valid),
     .pick_onehot (pick_onehot),
-    .pick_flow   (pick_flow)
+    .pick_flow   (pick_flow),
+    .pick_seq    (pick_seq)
   );
 
   // DELIVERY

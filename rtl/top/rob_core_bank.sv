@@ -1,4 +1,4 @@
-// Arbitration and access multiplexer of one data bank.
+// Arbitration and registered access of one data bank.
 module rob_core_bank #(
   parameter int PORTS = 8
 ) (
@@ -33,9 +33,12 @@ module rob_core_bank #(
 
   // BANK ACCESS
   rob_core_bank_select #(.WIDTH(128), .PORTS(PORTS)) u_select (
+    .clk       (clk),
+    .rst_n     (rst_n),
     .read      (read),
     .read_addr (read_addr),
     .grant     (grant),
+    .select    (rr_grant),
     .port_addr (port_addr),
     .port_data (port_data),
     .ce        (ce),

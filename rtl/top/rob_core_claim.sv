@@ -24,6 +24,7 @@ module rob_core_claim #(
   // word 0 and header write
   input  logic                   read,           // delivery read of bank (g,0) this cycle
   output logic [PORTS-1:0]       write_grant,
+  output logic [PORTS-1:0]       write_select,   // port of the candidate, ahead of the check
   output logic [7:0]             write_addr,
 
   // result to the port, one cycle after the check
@@ -72,25 +73,55 @@ module rob_core_claim #(
   end
 
   // WINDOW CHECK
-  logic [11:0] head_now;
+  // The head of the candidate's flow is read when the candidate is loaded, and a copy of it follows
+  // every pick of that flow that commits while the candidate waits, so it is always the head at the
+  // start of the check cycle. A pick of the same flow in the check cycle moves the head at its end, so
+  // the check then uses the new head to drop a late copy of the write being picked.
+  logic [31:0] select_flow_onehot;
+  logic [11:0] select_head;
+  logic        select_advancing;
+  logic [11:0] load_head;
+  logic [11:0] next_head;
+  logic [11:0] candidate_head;
+  logic [7:0]  candidate_high_next;   // candidate_head[11:4] + 1
   logic        advancing;
-  logic [11:0] distance_now;
-  logic [11:0] distance_next;
-  logic        in_window;
+
+  assign select_flow_onehot = 32'd1 << select_flow;
+  assign select_advancing   = pick_valid & (|(pick_onehot & select_flow_onehot));
+  assign advancing          = pick_valid & (|(pick_onehot & candidate_flow_onehot));
 
   always_comb begin
-    head_now = '0;
+    select_head = '0;
     for (int f = 0; f < 32; f++) begin
-      head_now = head_now | ({12{candidate_flow_onehot[f]}} & head[f]);
+      select_head = select_head | ({12{select_flow_onehot[f]}} & head[f]);
     end
   end
 
-  // A pick of the same flow in this cycle moves the head at the end of the cycle, so the check uses
-  // the new head to drop a late copy of the write being picked.
-  assign advancing     = pick_valid & (|(pick_onehot & candidate_flow_onehot));
-  assign distance_now  = candidate_seq - head_now;
-  assign distance_next = candidate_seq - head_now - 12'd1;
-  assign in_window     = advancing ? (distance_next < 12'd16) : (distance_now < 12'd16);
+  assign load_head = select_head + 12'(select_advancing);
+  assign next_head = candidate_valid ? candidate_head + 12'(advancing) : load_head;
+
+  always_ff @(posedge clk) begin
+    candidate_head      <= next_head;
+    candidate_high_next <= next_head[11:4] + 8'd1;
+  end
+
+  // seq - head < 16 holds when the high bits of seq equal those of the head, plus one if the low bits
+  // borrow. The test against head + 1 is derived from the same compares, so the check needs no adder.
+  logic       borrow;
+  logic       low_equal;
+  logic       high_equal;
+  logic       high_next_equal;
+  logic       in_window_now;
+  logic       in_window_next;
+  logic       in_window;
+
+  assign borrow          = candidate_seq[3:0] < candidate_head[3:0];
+  assign low_equal       = candidate_seq[3:0] == candidate_head[3:0];
+  assign high_equal      = candidate_seq[11:4] == candidate_head[11:4];
+  assign high_next_equal = candidate_seq[11:4] == candidate_high_next;
+  assign in_window_now   = borrow ? high_next_equal : high_equal;
+  assign in_window_next  = (in_window_now & ~(low_equal & high_equal)) | (low_equal & high_next_equal);
+  assign in_window       = advancing ? in_window_next : in_window_now;
 
   // SLOT CHECK
   logic slot_used;
@@ -118,7 +149,8 @@ module rob_core_claim #(
   logic resolved;
 
   assign resolved    = candidate_valid & (~ok | ~read);
-  assign write_grant = candidate_port & {PORTS{candidate_valid & ok & ~read}};
+  assign write_grant  = candidate_port & {PORTS{candidate_valid & ok & ~read}};
+  assign write_select = candidate_port;
   assign write_addr  = {candidate_flow, candidate_seq[3:1]};
 
   always_ff @(posedge clk) begin
@@ -136,7 +168,7 @@ module rob_core_claim #(
       candidate_port         <= select;
       candidate_flow         <= select_flow;
       candidate_seq          <= select_seq;
-      candidate_flow_onehot  <= 32'd1 << select_flow;
+      candidate_flow_onehot  <= select_flow_onehot;
       candidate_index_onehot <= 16'd1 << select_seq[3:0];
     end
   end

@@ -1,15 +1,17 @@
 // Round-robin choice of the next ready flow, at most one pick every two cycles.
 module rob_core_head_scan (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic              clk,
+  input  logic              rst_n,
 
-  input  logic [31:0] ready,          // head slot of the flow is valid
-  input  logic        pick_enable,    // clk_quarter level
-  input  logic        room,           // delivery buffer takes one more write
+  input  logic [31:0]       ready,          // head slot of the flow is valid
+  input  logic [31:0][11:0] head,
+  input  logic              pick_enable,    // clk_quarter level
+  input  logic              room,           // delivery buffer takes one more write
 
-  output logic        pick_valid,
-  output logic [31:0] pick_onehot,
-  output logic [4:0]  pick_flow
+  output logic              pick_valid,
+  output logic [31:0]       pick_onehot,
+  output logic [4:0]        pick_flow,
+  output logic [11:0]       pick_seq
 );
 
   logic        enable_q;
@@ -39,6 +41,20 @@ module rob_core_head_scan (
   );
 
   // PICK REGISTER
+  // The flow and sequence number are registered with the pick, so the bank reads start from registers.
+  // The head of the picked flow cannot move at the edge that loads them, because no pick commits there.
+  logic [4:0]  grant_flow;
+  logic [11:0] grant_seq;
+
+  always_comb begin
+    grant_flow = '0;
+    grant_seq  = '0;
+    for (int f = 0; f < 32; f++) begin
+      grant_flow = grant_flow | ({5{grant[f]}} & 5'(f));
+      grant_seq  = grant_seq | ({12{grant[f]}} & head[f]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid  <= 1'b0;
@@ -49,10 +65,10 @@ module rob_core_head_scan (
     end
   end
 
-  always_comb begin
-    pick_flow = '0;
-    for (int f = 0; f < 32; f++) begin
-      pick_flow = pick_flow | ({5{pick_onehot[f]}} & 5'(f));
+  always_ff @(posedge clk) begin
+    if (|grant) begin
+      pick_flow <= grant_flow;
+      pick_seq  <= grant_seq;
     end
   end
 

@@ -3,10 +3,6 @@ module rob_core_port (
   input  logic         clk,
   input  logic         rst_n,
 
-  // partition handshake
-  input  logic         iw_valid,
-  output logic         iw_ready,
-
   // word from the transport register
   input  logic         word_valid,
   input  logic [127:0] word_data,
@@ -39,58 +35,14 @@ module rob_core_port (
 
   // free of the open write's claim
   output logic         free_request,
-  input  logic         free_grant
+  input  logic         free_grant,
+
+  output logic         credit_return    // an entry was freed at the last edge
 );
 
-  localparam int DEPTH = 3;
-
   // WORD QUEUE
-  logic [DEPTH-1:0][127:0] queue_data;
-  logic [DEPTH-1:0][63:0]  queue_hdr;
-  logic [DEPTH-1:0][3:0]   queue_flags;
-  logic [1:0]              write_ptr;
-  logic [1:0]              read_ptr;
-  logic [1:0]              count;
-  logic                    pop;
-
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      queue_data[write_ptr]  <= word_data;
-      queue_hdr[write_ptr]   <= word_hdr;
-      queue_flags[write_ptr] <= {word_sop, word_eop, word_good, word_abort};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      count     <= '0;
-    end else begin
-      if (word_valid) begin
-        write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
-      end
-      if (pop) begin
-        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
-      end
-      count <= count + 2'(word_valid) - 2'(pop);
-    end
-  end
-
-  // The ready register counts the word in the transport register, so room is certain two edges ahead.
-  logic [2:0] held_next;
-
-  assign held_next = 3'(count) + 3'(word_valid) - 3'(pop) + 3'(iw_valid & iw_ready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      iw_ready <= 1'b0;
-    end else begin
-      iw_ready <= held_next < 3'(DEPTH);
-    end
-  end
-
-  // QUEUE HEAD
+  // Two entries, a head and a spare behind it. The banks and the claim unit read the head straight
+  // from its registers, so no read pointer sits ahead of the bank multiplexers.
   logic         head_valid;
   logic [127:0] head_data;
   logic [63:0]  head_hdr;
@@ -98,11 +50,47 @@ module rob_core_port (
   logic         head_eop;
   logic         head_good;
   logic         head_abort;
+  logic         spare_valid;
+  logic [127:0] spare_data;
+  logic [63:0]  spare_hdr;
+  logic [3:0]   spare_flags;
+  logic         pop;
+  logic         head_load;
+  logic         spare_load;
 
-  assign head_valid = count != 2'd0;
-  assign head_data  = queue_data[read_ptr];
-  assign head_hdr   = queue_hdr[read_ptr];
-  assign {head_sop, head_eop, head_good, head_abort} = queue_flags[read_ptr];
+  assign head_load  = pop ? (spare_valid | word_valid) : (~head_valid & word_valid);
+  assign spare_load = word_valid & (spare_valid ? pop : (head_valid & ~pop));
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (spare_valid) begin
+        head_data <= spare_data;
+        head_hdr  <= spare_hdr;
+        {head_sop, head_eop, head_good, head_abort} <= spare_flags;
+      end else begin
+        head_data <= word_data;
+        head_hdr  <= word_hdr;
+        {head_sop, head_eop, head_good, head_abort} <= {word_sop, word_eop, word_good, word_abort};
+      end
+    end
+    if (spare_load) begin
+      spare_data  <= word_data;
+      spare_hdr   <= word_hdr;
+      spare_flags <= {word_sop, word_eop, word_good, word_abort};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid    <= 1'b0;
+      spare_valid   <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      head_valid    <= pop ? (spare_valid | word_valid) : (head_valid | word_valid);
+      spare_valid   <= spare_valid ? (~pop | word_valid) : (head_valid & ~pop & word_valid);
+      credit_return <= pop;
+    end
+  end
 
   // WRITE STATE
   logic       open;            // a sop was taken and its eop or abort has not
@@ -114,14 +102,12 @@ module rob_core_port (
 
   logic is_data;
   logic well_formed;
-  logic writing;
   logic dropping;
   logic close_local;
   logic written;
 
   assign is_data     = head_valid & ~head_sop & ~head_abort;
   assign well_formed = head_eop == (word == 2'd3);
-  assign writing     = is_data & open & ~discard & well_formed;
   assign dropping    = is_data & (~open | discard);
 
   // abort or sop that closes a write holding no claim
@@ -136,24 +122,37 @@ module rob_core_port (
   assign claim_request[0] = head_valid & head_sop & ~open & ~claim_pending & ~head_hdr[47];
   assign claim_request[1] = head_valid & head_sop & ~open & ~claim_pending & head_hdr[47];
 
-  // BANK WRITES
-  always_comb begin
-    request = '0;
-    request[{slot_index[0], word}] = writing;
-  end
-
-  assign written    = |(grant & request);
-  assign write_addr = {slot_flow, slot_index[3:1]};
-  assign write_data = head_data;
-  assign write_hdr  = head_hdr;
-  assign eop_write  = {grant[7], grant[3]} & {2{head_eop & writing}};
-  assign eop_good   = head_good;
-
   // HEAD REMOVAL
   assign pop = written | dropping | claim_done |
                (head_valid & head_abort & ~open) |
                (close_local & head_abort) |
                (free_grant & ~head_sop);
+
+  // NEXT STATE
+  logic       open_next;
+  logic       discard_next;
+  logic [1:0] word_next;
+  logic       group_next;
+
+  always_comb begin
+    open_next    = open;
+    discard_next = discard;
+    word_next    = word;
+    if (claim_done) begin
+      open_next    = 1'b1;
+      discard_next = ~claim_ok;
+      word_next    = 2'd1;
+    end else if (free_grant || close_local) begin
+      open_next = 1'b0;
+    end else if (written || dropping) begin
+      word_next = word + 2'd1;
+      if (head_eop || word == 2'd3) begin
+        open_next = 1'b0;
+      end
+    end
+  end
+
+  assign group_next = claim_done ? head_hdr[47] : slot_index[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,22 +161,13 @@ module rob_core_port (
       claim_pending <= 1'b0;
       word          <= '0;
     end else begin
-      if (claim_select) begin
-        claim_pending <= 1'b1;
-      end
-
+      open    <= open_next;
+      discard <= discard_next;
+      word    <= word_next;
       if (claim_done) begin
         claim_pending <= 1'b0;
-        open          <= 1'b1;
-        discard       <= ~claim_ok;
-        word          <= 2'd1;
-      end else if (free_grant || close_local) begin
-        open <= 1'b0;
-      end else if (written || dropping) begin
-        word <= word + 2'd1;
-        if (head_eop || word == 2'd3) begin
-          open <= 1'b0;
-        end
+      end else if (claim_select) begin
+        claim_pending <= 1'b1;
       end
     end
   end
@@ -191,5 +181,48 @@ module rob_core_port (
       index_onehot <= 16'd1 << head_hdr[50:47];
     end
   end
+
+  // BANK REQUEST
+  // The request is registered from the next state, so the bank arbiters start from a register. It
+  // names bank (g,w) for a data word of an open write that holds its claim, with eop on word 3 only.
+  logic head_valid_next;
+  logic sop_next;
+  logic eop_next;
+  logic abort_next;
+  logic writing_next;
+
+  assign head_valid_next = pop ? (spare_valid | word_valid) : (head_valid | word_valid);
+
+  always_comb begin
+    {sop_next, eop_next, abort_next} = {head_sop, head_eop, head_abort};
+    if (head_load) begin
+      if (spare_valid) begin
+        {sop_next, eop_next, abort_next} = {spare_flags[3], spare_flags[2], spare_flags[0]};
+      end else begin
+        {sop_next, eop_next, abort_next} = {word_sop, word_eop, word_abort};
+      end
+    end
+  end
+
+  assign writing_next = head_valid_next & ~sop_next & ~abort_next & open_next & ~discard_next &
+                        (eop_next == (word_next == 2'd3));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= '0;
+    end else begin
+      request <= '0;
+      request[{group_next, word_next}] <= writing_next;
+    end
+  end
+
+  // BANK WRITES
+  // A grant only comes for a requested bank, so it needs no check of the head here.
+  assign written    = |(grant & request);
+  assign write_addr = {slot_flow, slot_index[3:1]};
+  assign write_data = head_data;
+  assign write_hdr  = head_hdr;
+  assign eop_write  = {grant[7], grant[3]} & {2{head_eop}};
+  assign eop_good   = head_good;
 
 endmodule

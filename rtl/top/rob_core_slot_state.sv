@@ -23,7 +23,7 @@ module rob_core_slot_state #(
   // pick register
   input  logic                   pick_valid,
   input  logic [31:0]            pick_onehot,
-  output logic [11:0]            pick_seq,
+  input  logic [11:0]            pick_seq,
 
   // eop written at the last edge, per group
   output logic [1:0]             event_free,
@@ -102,13 +102,6 @@ module rob_core_slot_state #(
   // PICK COMMIT
   logic [15:0] pick_index;
 
-  always_comb begin
-    pick_seq = '0;
-    for (int f = 0; f < 32; f++) begin
-      pick_seq = pick_seq | ({12{pick_onehot[f]}} & head[f]);
-    end
-  end
-
   assign pick_index = 16'd1 << pick_seq[3:0];
 
   // TABLES
@@ -132,17 +125,22 @@ module rob_core_slot_state #(
     end
   end
 
+  // The decoded copy of head[f][3:0] keeps the ready flags short ahead of the pick arbiter.
+  logic [31:0][15:0] head_slot;
+
   always_ff @(posedge clk) begin
     for (int f = 0; f < 32; f++) begin
       if (!rst_n) begin
-        claimed[f] <= '0;
-        valid[f]   <= '0;
-        head[f]    <= '0;
+        claimed[f]   <= '0;
+        valid[f]     <= '0;
+        head[f]      <= '0;
+        head_slot[f] <= 16'd1;
       end else begin
         claimed[f] <= (claimed[f] | claim_set[f]) & ~claim_clear[f];
         valid[f]   <= (valid[f] | valid_set[f]) & ~valid_clear[f];
         if (pick_valid && pick_onehot[f]) begin
-          head[f] <= pick_seq + 12'd1;
+          head[f]      <= pick_seq + 12'd1;
+          head_slot[f] <= {head_slot[f][14:0], head_slot[f][15]};
         end
       end
     end
@@ -151,9 +149,9 @@ module rob_core_slot_state #(
   // READY FLOWS
   always_comb begin
     for (int f = 0; f < 32; f++) begin
-      ready[f] = valid[f][head[f][3:0]];
+      ready[f] = |(valid[f] & head_slot[f]);
       for (int g = 0; g < 2; g++) begin
-        ready[f] = ready[f] | (event_valid[g] & event_good[g] & event_flow[g][f] & event_index[g][head[f][3:0]]);
+        ready[f] = ready[f] | (event_valid[g] & event_good[g] & event_flow[g][f] & (|(event_index[g] & head_slot[f])));
       end
     end
   end

@@ -52,13 +52,15 @@ module rob_core_status (
     end
   end
 
-  // READ MULTIPLEXER
-  always_comb begin
+  // READ REGISTER
+  // The selected value is registered in the core, so the register block's capture one clk_quarter cycle
+  // after the address sees a register output. Each value is a snapshot of one core cycle.
+  always_ff @(posedge clk) begin
     case (reg_addr[6:5])
-      2'd0:    reg_rdata = {16'd0, count[reg_addr[1:0]]};
-      2'd1:    reg_rdata = {20'd0, head[reg_addr[4:0]]};
-      2'd2:    reg_rdata = {claimed[reg_addr[4:0]], valid[reg_addr[4:0]]};
-      default: reg_rdata = {31'd0, backpressured};
+      2'd0:    reg_rdata <= {16'd0, count[reg_addr[1:0]]};
+      2'd1:    reg_rdata <= {20'd0, head[reg_addr[4:0]]};
+      2'd2:    reg_rdata <= {claimed[reg_addr[4:0]], valid[reg_addr[4:0]]};
+      default: reg_rdata <= {31'd0, backpressured};
     endcase
   end
 

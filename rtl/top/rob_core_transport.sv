@@ -1,16 +1,20 @@
-// Ingress word register placed beside one port partition.
-module rob_core_transport (
+// Ingress word register and credit counter placed beside one port partition.
+module rob_core_transport #(
+  parameter int DEPTH = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         iw_valid,
-  input  logic         iw_ready,
+  output logic         iw_ready,
   input  logic [127:0] iw_data,
   input  logic [63:0]  iw_hdr,
   input  logic         iw_sop,
   input  logic         iw_eop,
   input  logic         iw_good,
   input  logic         iw_abort,
+
+  input  logic         credit_return,   // one queue entry freed at the bank side
 
   output logic         word_valid,
   output logic [127:0] word_data,
@@ -21,10 +25,31 @@ module rob_core_transport (
   output logic         word_abort
 );
 
+  localparam int CREDIT_W = $clog2(DEPTH + 1);
+
   logic transfer;
 
   assign transfer = iw_valid & iw_ready;
 
+  // CREDITS
+  // A credit is a free entry of the bank-side queue. The count and iw_ready stay beside the partition and
+  // depend only on registers, so the return crosses the SRAM band in a cycle of its own.
+  logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] credits_next;
+
+  assign credits_next = credits - CREDIT_W'(transfer) + CREDIT_W'(credit_return);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits  <= CREDIT_W'(DEPTH);
+      iw_ready <= 1'b0;
+    end else begin
+      credits  <= credits_next;
+      iw_ready <= credits_next != '0;
+    end
+  end
+
+  // WORD REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -33,7 +58,6 @@ module rob_core_transport (
     end
   end
 
-  // WORD FIELDS
   always_ff @(posedge clk) begin
     if (transfer) begin
       word_data  <= iw_data;
