@@ -11,9 +11,7 @@ module rob_clock_unit (
   output logic half_clk,
   output logic quarter_clk,
   output logic core_rst_n,
-  output logic half_rst_n,
-  output logic half_last,            // core cycle that ends at a clk_half edge
-  output logic quarter_last          // core cycle that ends at a clk_quarter edge
+  output logic half_rst_n
 );
 
   logic       sync_capture;
@@ -45,12 +43,6 @@ module rob_clock_unit (
 
   always_ff @(posedge core_clk) begin
     phase <= phase_next;
-  end
-
-  // PHASE ENABLES
-  always_ff @(posedge core_clk) begin
-    half_last    <= phase_next[0];
-    quarter_last <= (phase_next == 2'd3);
   end
 
   // FULL RESET DETECT

@@ -141,9 +141,7 @@ module rob_top (
     .half_clk      (half_clk),
     .quarter_clk   (quarter_clk),
     .core_rst_n    (core_rst_n),
-    .half_rst_n    (half_rst_n),
-    .half_last     (),
-    .quarter_last  ()
+    .half_rst_n    (half_rst_n)
   );
   // verilator lint_on PINCONNECTEMPTY
 

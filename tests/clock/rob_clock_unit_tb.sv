@@ -20,8 +20,6 @@ module rob_clock_unit_tb;
   logic quarter_clk;
   logic core_rst_n;
   logic half_rst_n;
-  logic half_last;
-  logic quarter_last;
 
   rob_clock_unit u_dut (
     .clk_core      (clk_core),
@@ -35,9 +33,7 @@ module rob_clock_unit_tb;
     .half_clk      (half_clk),
     .quarter_clk   (quarter_clk),
     .core_rst_n    (core_rst_n),
-    .half_rst_n    (half_rst_n),
-    .half_last     (half_last),
-    .quarter_last  (quarter_last)
+    .half_rst_n    (half_rst_n)
   );
 
   // CLOCKS
@@ -118,22 +114,17 @@ module rob_clock_unit_tb;
       if ($isunknown(half_clk) || $isunknown(quarter_clk)) begin
         fail("divided clock unknown after a sync pulse");
       end
-      if ($isunknown(half_last) || $isunknown(quarter_last)) begin
-        fail("phase enable unknown after a sync pulse");
-      end
     end
 
     if (synced && !test_mode && !recovering && edge_count >= sync_edge) begin
       offset  = (edge_count - sync_edge) % 4;
       aligned = (half_clk === (offset % 2 == 0))
-             && (quarter_clk === (offset < 2))
-             && (half_last === (offset % 2 == 1))
-             && (quarter_last === (offset == 3));
+             && (quarter_clk === (offset < 2));
       if (!aligned) begin
         last_miss = edge_count;
         if (edge_count >= sync_edge + ALIGN_LIMIT) begin
-          fail($sformatf("misaligned %0d cycles after the pulse at E%0d (half %b quarter %b enables %b%b)",
-                         edge_count - sync_edge, sync_edge, half_clk, quarter_clk, half_last, quarter_last));
+          fail($sformatf("misaligned %0d cycles after the pulse at E%0d (half %b quarter %b)",
+                         edge_count - sync_edge, sync_edge, half_clk, quarter_clk));
         end
       end
     end
@@ -211,8 +202,6 @@ module rob_clock_unit_tb;
       @(negedge scan_clk);
       force u_dut.sync_capture = 1'($urandom);
       force u_dut.phase = 2'($urandom);
-      force u_dut.half_last = 1'($urandom);
-      force u_dut.quarter_last = 1'($urandom);
       force u_dut.u_div_half.count = 1'($urandom);
       force u_dut.u_div_quarter.count = 2'($urandom);
       force u_dut.u_full_reset_sync.chain[0] = 1'($urandom);
@@ -222,8 +211,6 @@ module rob_clock_unit_tb;
       #1;
       release u_dut.sync_capture;
       release u_dut.phase;
-      release u_dut.half_last;
-      release u_dut.quarter_last;
       release u_dut.u_div_half.count;
       release u_dut.u_div_quarter.count;
       release u_dut.u_full_reset_sync.chain[0];
