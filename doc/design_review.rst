@@ -5,15 +5,22 @@ The plan of Lobster-ROB was reviewed before design work against the
 requirements alone. The reviewers worked concrete cases through it and
 reported the faults that they could show. The fixes are now part of the
 design, as described in *Lobster-ROB specification* and
-*Lobster-ROB interface*. No run has been made yet, so each check below is
-planned.
+*Lobster-ROB interface*.
+
+Each finding names the check that covers it. The testbench runs are the nine
+runs of the top testbench (``workload``, ``latency``, ``single_flow``,
+``errors``, ``ahb``, ``resets_alone``, ``resets_all``, ``div_sync`` and
+``saturation``), which all pass on the RTL (*Top testbench against mutants and
+coverage*). The message and pipeline models pass as given in *Protocol
+models*. The divider simulation is the four-state simulation of the clock unit
+alone, and it passes.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 9 29 20 6
+   :widths: 6 26 8 26 22 12
 
    * - ID
      - Failing case
@@ -30,10 +37,11 @@ First review
      - The top repeats the window check at the claim against its own head,
        with a bypass for a head advance in the same cycle. The filter is only
        an early drop.
-     - Errors run of the top testbench (a second copy on another port and on
-       the same port, beat 0 at every cycle from 0 to 16 after the first
-       copy's last beat), and the message model.
-     - planned
+     - ``errors`` run (a second copy on another port and on the same port,
+       beat 0 at every cycle from 0 to 16 after the first copy's last beat).
+       Message and pipeline models, which find the fault when the check is
+       removed.
+     - passes
    * - DR-2
      - A reset of one domain in the middle of a write leaves the FIFO pointers
        apart, so stale entries are forwarded or replayed, credits are returned
@@ -45,10 +53,12 @@ First review
        sides are out of reset. A write whose sop word has left the FIFO and
        that cannot complete is closed by an abort, also used for all link
        protocol errors.
-     - Resets run of the top testbench (each reset alone at its minimum length
-       in each cycle of a write, eight ports at line rate), directed cases in
-       the errors run, and the message model.
-     - planned
+     - ``resets_alone`` and ``resets_all`` runs (each reset at its minimum
+       length at every core cycle of a write, all ports in traffic, every flow
+       reaching its last sequence number after retries). Protocol errors in
+       the ``errors`` run, and 8,193 cut writes per port in ``saturation``
+       with no slot left claimed.
+     - passes
    * - DR-3
      - Dividers that are never reset keep an unknown count in a four-state
        simulation, so the divided clocks never toggle and their domains never
@@ -56,23 +66,22 @@ First review
      - serious
      - During a full reset the ``div_sync`` pulse loads the divider counts
        directly. A full reset, with its pulse, is required after scan shift.
-     - Four-state divider simulation from time zero with all resets low and no
-       pulse, then one pulse. Both divided clocks are known and in the sync
-       phase within eight core cycles, with no short phase. Repeated after a
-       scan shift of random data.
-     - planned
+     - Divider simulation from time zero with all resets low and no pulse,
+       then one pulse, and again after a scan shift of random data. Both
+       divided clocks are known and in the sync phase within eight core
+       cycles.
+     - passes
    * - DR-4
      - With the ack released after the second delivery beat is accepted, four
        transport stages and a registered sender, the single-flow loop is 34
        cycles, or 2.125 cycles per write against 2.
      - serious
      - The ack leaves once the bank reads are issued and the head broadcast has
-       reached every partition. At most one transport stage is added. The loop
-       is derived in the specification (28 of 32 cycles planned).
-     - Single-flow run of the top testbench with a registered sender and the
-       ack return delay as a setting, ``single_flow_cycles_per_write`` at most
-       2.0.
-     - planned
+       reached every partition. One transport stage is added. The loop is
+       derived in the specification (28 of 32 cycles).
+     - ``single_flow`` run with a registered sender,
+       ``single_flow_cycles_per_write`` 2.000.
+     - passes
    * - DR-5
      - ``rst_quarter_n`` through a two-flop synchronizer makes the first AHB
        write after reset meet registers still in reset, and it is answered
@@ -81,9 +90,11 @@ First review
      - ``rst_quarter_n`` is synchronous to ``clk_quarter`` with a timed
        removal and no synchronizer. An access to a core or half register whose
        domain is in reset gets ERROR.
-     - AHB and resets runs of the top testbench (a write in the first quarter
-       cycle after each reset ends, alone and together, then a readback).
-     - planned
+     - ``ahb`` run (a write in the first quarter cycle after
+       ``rst_quarter_n``, then a readback, and accesses during each reset),
+       and an access in the first cycle after each reset in ``resets_alone``
+       and ``resets_all``.
+     - passes
    * - DR-6
      - The latency table started at a capture edge and ended at the launch of
        ``dlv_valid``, one edge before the first beat is accepted. Four
@@ -91,10 +102,12 @@ First review
      - serious as budgeted
      - Latency is counted from the edge that captures the last link beat to
        the edge at which the first delivery beat is accepted. The table is
-       recounted that way (10 cycles with one transport stage).
-     - Latency run of the top testbench, with one monitor sampling ``lnk*``
-       and ``dlv*`` on ``clk_core``.
-     - planned
+       counted that way (12 cycles with one transport stage and the bank input
+       registers).
+     - ``latency`` run, with one monitor sampling ``lnk*`` and ``dlv*`` on
+       ``clk_core``, ``latency_cycles`` 12 (*Top datapath pipelined for the SRAM
+       band*).
+     - passes
    * - DR-7
      - On the balanced tree the divider registers would sit about 385 ps
        before the other ``clk_core`` registers. Phase enables taken from their
@@ -103,16 +116,16 @@ First review
        hold.
      - serious
      - The divider registers sit on an early branch, exempt from the
-       ``clk_core`` target, and drive only the clock muxes. The phase enables
-       come from a separate counter on the balanced tree, and ``div_sync`` is
-       captured once in a balanced register that feeds both. A lockup latch
-       follows the divider registers in the chain, and the clock unit sits at
-       the die centre.
-     - Placed timing reports of the divider branch after the top's clock tree
+       ``clk_core`` target, and drive only the clock muxes. ``div_sync`` is
+       captured once in a balanced register that feeds them and the phase
+       counter. No crossing uses phase enables. A lockup latch follows the
+       divider registers in the chain, and the clock unit sits at the die
+       centre.
+     - Timing reports of the divider branch after the top's clock tree
        (latency at the divider clock pins, ``clk_core`` skew, min-delay paths
-       from the divider registers, which reach clock pins only), checked again
-       by flat timing in the first full pass.
-     - planned
+       from the divider registers, which reach clock pins only), and flat
+       timing.
+     - open, the top's clock tree is not built yet
    * - DR-8
      - The partition signs off its crossings with an ideal 119 ps offset at its
        pin and OCV on its 150 ps trees only. Flat, OCV acts on about 565 and
@@ -124,10 +137,11 @@ First review
        ``clk_core`` and ``clk_half`` for the flat OCV difference and 30 ps for
        the pin offset. The top holds the offset at each partition's pins within
        30 ps of 119 ps.
-     - Placed timing reports of the partition's crossing paths with the added
-       uncertainty, checked again by flat timing at SS and FF with each
-       instance's parasitics in the first full pass.
-     - planned
+     - Routed crossing report of the partition with the added uncertainty (run
+       ``port-route-d14``, *Partition crossings with the inter-clock
+       uncertainty*). Flat timing at SS and FF with each instance's
+       parasitics.
+     - partition passes, flat timing open
    * - DR-9
      - The broadcast can write the head copy on the core edge that coincides
        with a ``clk_half`` edge. A multicycle hold exception on that path would
@@ -135,18 +149,21 @@ First review
      - minor
      - Core-to-divided hold on the head-copy path is a true check with no
        exception.
-     - The exception list checked against the crossing list.
-     - planned
+     - The constraints of both levels have no exception between functional
+       clocks. The head-copy path into the filter is the worst core-to-half
+       hold path of the routed partition, met by 36.0 ps (run
+       ``port-route-d14``).
+     - passes
 
 Second review
 -------------
 
 A second review of the plan found five more cases, all in the clocks and the
-resets.
+resets. Each held against the plan, and each is fixed in the design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 9 29 20 6
+   :widths: 6 26 8 26 22 12
 
    * - ID
      - Failing case
@@ -162,13 +179,17 @@ resets.
        wrong edge. Nothing realigns them later.
      - serious
      - No functional reset forces a divider or the phase counter. Only the
-       pulse loads them, directly during a full reset and by holding
-       otherwise. One pulse is required in every full reset, at least 8 core
-       cycles before the first reset is released.
-     - Divider simulation with a full reset released in each of the four
-       phases against a running sync phase, and the resets run of the top
-       testbench.
-     - planned
+       pulse sets them, directly during a full reset and by holding
+       otherwise. One pulse is required in every full reset, at least 2 core
+       edges after all three resets are low and at least 8 core cycles before
+       the first is released. A direct load can cut one ``clk_quarter`` phase
+       inside a full reset, which the specification states as a known
+       limitation.
+     - Divider simulation (pulses at each of the four phase offsets, each
+       reset alone and two together with the counts running, a full reset with
+       a pulse from a wrong phase). ``resets_all`` run, each full reset with a
+       new divider phase, and ``div_sync`` run.
+     - fixed, passes
    * - R2-2
      - ``rst_half_n`` falls alone just before a core edge. The write pointer
        clears slightly before the read pointer, so the running read side sees
@@ -177,11 +198,13 @@ resets.
      - serious
      - Both edges of ``rst_core_n`` and ``rst_half_n`` are synchronized. On a
        single reset the running side blocks its crossing first, and the
-       resetting side clears only after that. The minimum reset lengths
-       include this delay.
-     - Resets run of the top testbench, with ``rst_half_n`` asserted at random
-       offsets in each cycle of a transfer between the clocks.
-     - planned
+       resetting side clears 7 core or 2 half cycles after it stops. The
+       minimum reset lengths include this delay.
+     - ``resets_alone`` and ``resets_all`` runs, each reset at its minimum
+       length in each core cycle of a write. Zero-delay simulation cannot show
+       the race of the two clears itself. The fixed delay removes it, and the
+       run flags that carry the block are timed paths of the partition.
+     - fixed, passes
    * - R2-3
      - ``rst_half_n`` alone clears the FIFO and the link-side record of an open
        write, so no abort can follow. The top is not reset, the slot of the
@@ -191,22 +214,22 @@ resets.
      - The read side keeps ``rd_open``, which ``rst_half_n`` does not clear.
        When that reset clears the FIFO while ``rd_open`` is set, the read side
        sends the top an abort and the slot is freed.
-     - Resets run of the top testbench (``rst_half_n`` alone in each cycle of a
-       write, each flow reaching its last sequence number after retries).
-     - planned
+     - ``resets_alone`` run (``rst_half_n`` alone in each cycle of a write,
+       every flow reaching its last sequence number after retries).
+     - fixed, passes
    * - R2-4
      - The link is idle with all credits at the sender when ``rst_core_n`` is
        pulsed alone. The partition then returns its full depth again, so the
        sender holds twice the depth, and under bank contention a legal beat
        overwrites an unread word.
      - serious
-     - After ``rst_core_n`` alone only the credits of the entries that the
-       reset discarded are returned, counted on ``clk_half``. The full depth is
-       returned only after ``rst_half_n``, with which the sender's credit
-       count is reset.
-     - Resets run of the top testbench, with a check that the sender's
-       credits plus the occupied entries never exceed the depth.
-     - planned
+     - After ``rst_core_n`` alone only the credits of the entries and words
+       that the reset discarded are returned, counted on ``clk_half``. The full
+       depth is returned only after ``rst_half_n``, with which the sender's
+       credit count is reset.
+     - ``resets_alone`` run, with the testbench check that the sender's
+       credits plus the occupied entries never exceed the depth of 14.
+     - fixed, passes
    * - R2-5
      - An abort written as a FIFO entry uses an entry that no credit paid for.
        Each framing error then leaves the sender one credit more, and with a
@@ -215,6 +238,9 @@ resets.
      - An abort uses no FIFO entry and returns no credit. The read side sends
        it when it reads the next sop while ``rd_open`` is set, or when the FIFO
        is empty, ``rd_open`` is set and the write side reports no open write.
-     - Errors and resets runs of the top testbench (framing errors with a full
-       and with a draining FIFO, the same credit check).
-     - planned
+     - ``errors`` run (framing errors and a write sent without credits, with
+       a draining FIFO) and
+       ``saturation`` run (cut writes that fill the FIFOs, every slot freed),
+       with the same credit check. No run yet sends a word without a credit
+       into a full FIFO.
+     - fixed, passes; overrun open

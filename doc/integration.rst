@@ -18,11 +18,17 @@ chip supplies only ``clk_core``, ``div_sync`` and, for test, ``scan_clk``.
 generator, in the phase of the neighbours (their ``clk_quarter`` rises on the edge that
 samples the pulse and on every fourth core edge after it). We need:
 
-* one pulse within each full reset, at least 8 core cycles before the first
-  of the three resets is released,
-* any later pulse in the same phase. A pulse in another phase realigns the
-  dividers by stretching their phases, and the block's slow interfaces are
-  then out of step with the neighbours until the next pulse.
+* one pulse within each full reset, sampled at least 2 core edges after all
+  three resets are low and at least 8 core cycles before the first of them is
+  released,
+* any later pulse in the same phase. Outside a full reset, a pulse in another
+  phase realigns the dividers by stretching their phases, and the block's slow
+  interfaces are then out of step with the neighbours until the next pulse.
+
+Inside a full reset the pulse loads the dividers directly. If their count was
+out of phase, as after a scan shift, one ``clk_quarter`` phase can be cut to a
+single core cycle. All functional registers are held in reset at that time, and
+the direct load is the only way out of an unknown count.
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 
@@ -33,9 +39,11 @@ A full reset is needed at power-up and after each scan shift:
 
 #. Assert ``rst_core_n``, ``rst_half_n`` and ``rst_quarter_n`` (low) while
    ``clk_core`` runs.
-#. Send one ``div_sync`` pulse.
-#. Keep all three low for at least 8 core cycles after the pulse and for the
+#. At least 2 core cycles later, send one ``div_sync`` pulse.
+#. Keep all three low for at least 14 core cycles after the pulse and for the
    minimum lengths in *Lobster-ROB specification*, section "Minimum lengths".
+   The 14 cycles give ``rst_half_n`` its 7 ``clk_half`` cycles when the
+   dividers start from an unknown count.
 #. Release the resets in any order. ``rst_quarter_n`` is released
    synchronously to ``clk_quarter``.
 
@@ -77,7 +85,7 @@ The link sender of each port must:
 * keep its credits through ``rst_core_n`` alone. Only the discarded entries
   are credited back, so it cannot hold more than the FIFO depth.
 
-The FIFO depth is ``(from the RTL)`` entries (12 planned).
+The FIFO depth is 14 entries.
 
 Transmit side and acks
 ----------------------
@@ -134,8 +142,10 @@ The top has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, and each
 partition has two (``scan_in[1:0]``, ``scan_out[1:0]``). Chains are stitched
 by location and grouped by clock tree, with a lockup latch (``DLLx1``) where a
 chain changes tree and after the divider registers. Each top chain is planned
-to pass through one partition's two chains and the top registers near it. The
-chain lengths are ``(from the scan insertion)``.
+to pass through one partition's two chains and the top registers near it.
+Inside a partition the ``clk_core`` chain has 627 flops and the ``clk_half``
+chain 3,340, and neither needs a lockup latch (run ``port-route-d14``). The
+lengths of the top's chains are set when the top is stitched.
 
 .. list-table::
    :header-rows: 1

@@ -463,8 +463,8 @@ header lane is not part of the message. A write whose CRC matches is good.
 Filter
 ~~~~~~
 
-At beat 0 the partition compares seq with its head copy ``h`` of that flow,
-with ``d = (seq - h) mod 4096``:
+The partition samples its head copy ``h`` of the write's flow at beat 0 and
+judges the write at beat 1, with ``d = (seq - h) mod 4096``:
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +485,8 @@ with ``d = (seq - h) mod 4096``:
 
 A dropped write's beats do not enter the FIFO, its CRC is not judged, and its
 credits are returned as its words would have formed. The framing checks below
-still apply to it.
+still apply to it. The header lane is not checked on beats 1 to 6, nor in bits
+63:32 of beat 7.
 
 Words and credits
 ~~~~~~~~~~~~~~~~~
@@ -494,24 +495,33 @@ Word ``k`` (0 to 3) is ``{data beat 2k+1, data beat 2k}``, with beat 2k in bits
 63:0. One credit is one FIFO entry, which holds one word. The sender spends a
 credit before beats 0, 2, 4 and 6 of each write, so a write costs four.
 
-``credit`` returns the number of entries freed in a cycle, 0 to 3. An entry is
-freed when the core side reads it, when the filter drops its word, or when a
-reset discards it. A returned credit can be used from the next cycle on. The
-partition returns one credit for each entry that a write opened at beats 0, 2,
-4 and 6, so each credit spent on a dropped or aborted write comes back.
+Every beat that starts a word (beats 0, 2, 4 and 6) was sent on a credit, and
+that credit comes back exactly once:
 
-The sender's credit count is reset with ``rst_half_n``, to 0. Once both sides
-of the partition are out of reset, the partition returns its full depth of
-``(from the RTL)`` entries (12 planned) over the first cycles. After
-``rst_core_n`` alone the partition returns only the credits of the entries that
-the reset discarded. The sender's credits plus the occupied entries therefore
-never exceed the depth.
+* when the core side reads the word's entry, or
+* in the cycle in which the word is given up, because the filter dropped its
+  write, a protocol error cut the write, the word found the FIFO full, or the
+  half side discarded it during a core reset.
+
+A beat outside any write returns nothing. ``credit`` is a registered count of
+0 to 3. Credits that are owed but not yet sent wait in a counter, and nothing
+is sent unless both sides of the partition run. A returned credit can be used
+from the next cycle on.
+
+The FIFO holds 14 entries. The sender's credit count is reset with
+``rst_half_n``, to 0. Once both sides of the partition are out of reset, the
+partition returns the full depth as 3, 3, 3, 3 and 2 in consecutive half
+cycles. After ``rst_core_n`` alone the partition returns only the credits of
+the entries and words that the reset discarded, counted on ``clk_half``. The
+sender's credits plus the occupied entries therefore never exceed the depth.
+A sender that overran its credits gets back exactly what it spent.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-Each error below is counted once in the protocol-error counter. A write is
-open from its sop beat until its beat 7 or until it is aborted.
+A write is open from its sop beat until its beat 7 or until it is cut. Each
+beat that shows one of the errors below is counted once in the protocol-error
+counter.
 
 .. list-table::
    :header-rows: 1
@@ -520,28 +530,38 @@ open from its sop beat until its beat 7 or until it is aborted.
    * - Error
      - Outcome
    * - sop while a write is open
-     - the open write is aborted, the new write starts normally
-   * - eop on a beat other than 7
-     - the write is aborted and that beat is discarded
+     - the open write is cut, the new write starts normally
+   * - sop with eop
+     - the open write, if any, is cut. No write is opened, and the credit of
+       the beat is returned.
+   * - eop on beats 1 to 6
+     - the write is cut and that beat is discarded
    * - beat 7 without eop
-     - the write is aborted and that beat is discarded
+     - the write is cut and that beat is discarded
    * - beat with no open write and no sop
      - the beat is discarded and no credit is returned for it
-   * - beat of an in-window write that finds no free entry for its word
-       (sent without a credit)
-     - the write is aborted, and no credit is returned for the missing entry
+   * - a word of an in-window write that finds the FIFO full (sent without a
+       credit)
+     - the word is dropped and its credit is returned. The write stays framed,
+       its later words are dropped with their credits, and it is closed as a
+       cut write.
 
-An aborted write whose sop word entered the FIFO is closed on the ingress word
-interface by an abort, so the top frees its slot if it claimed one. An aborted
-write whose sop word did not enter the FIFO leaves no trace beyond its
-credits. An abort uses no FIFO entry and returns no credit. An aborted write is
-counted only as a protocol error.
+Each credit of a cut write comes back, whether its words had entered the FIFO
+or not. After a framing error the write is closed, so further beats of it count
+as beats with no open write. A cut write whose sop word entered the FIFO is
+closed on the ingress word interface by an abort, so the top frees its slot if
+it claimed one. A cut write whose sop word did not enter the FIFO leaves no
+trace beyond its credits. An abort uses no FIFO entry and returns no credit. A
+cut write is counted only as a protocol error.
 
 Port counters
 ~~~~~~~~~~~~~
 
 Each partition has five 16-bit counters on ``clk_half`` that saturate at
-0xFFFF and are cleared only by ``rst_half_n``.
+0xFFFF and are cleared only by ``rst_half_n``. An event is counted one half
+cycle after it happens, and a counter counts at most one event per half cycle.
+Reset wins over counting. A write discarded during a core reset is not counted
+as accepted, CRC error, duplicate or out of window.
 
 .. list-table::
    :header-rows: 1
@@ -552,26 +572,30 @@ Each partition has five 16-bit counters on ``clk_half`` that saturate at
      - Counts
    * - 0
      - accepted
-     - in-window writes whose eop word entered the FIFO with a good CRC
+     - the eop word of an in-window write enters the FIFO with a good CRC
    * - 1
      - CRC error
-     - in-window writes whose eop word entered the FIFO with a bad CRC
+     - the eop word of an in-window write enters the FIFO with a bad CRC
    * - 2
      - duplicate
-     - writes dropped by the filter as duplicates
+     - the filter finds ``d`` of 2048 or more at beat 1 while the core side
+       runs
    * - 3
      - out of window
-     - writes dropped by the filter as out of window
+     - the filter finds ``d`` from 16 to 2047 at beat 1 while the core side
+       runs
    * - 4
      - protocol error
-     - link protocol errors
+     - a beat with at least one of the errors in "Protocol errors", once per
+       beat
    * - 5 to 7
      - none
-     - read 0
+     - ``st_data`` reads 0. The AHB offsets of these codes get ERROR.
 
-``st_sel`` is a ``clk_quarter`` level from the top. ``st_data`` shows the
-selected counter one ``clk_quarter`` cycle after ``st_sel`` changes, as one
-coherent 16-bit value.
+``st_sel`` is a ``clk_quarter`` level from the top. ``st_data`` is a
+``clk_half`` register of the selected counter, one half cycle behind
+``st_sel``, so it holds the new selection as one coherent 16-bit value at the
+next ``clk_quarter`` edge.
 
 Ingress word interface
 ----------------------
@@ -618,21 +642,32 @@ It is sent when one of these holds:
 * the read side reads a sop entry while ``rd_open`` is set (the abort goes
   first, the sop word in a later transfer),
 * the FIFO is empty, ``rd_open`` is set and the write side reports no open
-  write, the two being read as one snapshot with the write pointer,
+  write (``wr_open``, read as one snapshot with the write pointer). A write
+  side that is stopped or in reset reports none.
 * ``rst_half_n`` has cleared the FIFO while ``rd_open`` is set.
 
 ``iw_ready`` is a registered top output that does not depend on ``iw_valid``.
 In every cycle in which it is 1 the top has room for one transfer. It is 0
 while the top's core domain is in reset.
 
+The top does not expect any other order of transfers on one port, and it
+handles one as follows:
+
+* a word 0 while a write is open frees the open write's claim, if any, and
+  is then judged as a new sop,
+* a word 3 without ``iw_eop``, or ``iw_eop`` on words 1 and 2, frees the
+  claim as an abort does,
+* a word or an abort with no write open is dropped.
+
 Head broadcast
 --------------
 
 Each head advance in the top is sent to all eight partitions as
-``{hb_flow, hb_head}`` with ``hb_valid``, in pick order and with a fixed
-latency of ``(from the RTL)`` core cycles from the pick. At a core edge with
-``hb_valid`` high, the partition's head copy of flow ``hb_flow`` becomes
-``hb_head``. There is at most one broadcast per core cycle, and ``hb_head`` is
+``{hb_flow, hb_head}`` with ``hb_valid``, in pick order and with the fixed
+latency given in *Lobster-ROB specification*, section "Pipeline figures". At a
+core edge with ``hb_valid`` high, the partition's head copy of flow
+``hb_flow`` becomes ``hb_head``. ``hb_valid`` is high for one core cycle per
+head advance, there is at most one broadcast per core cycle, and ``hb_head`` is
 always the previous head plus 1. ``rst_core_n`` sets all head copies to 0, and
 ``hb_valid`` is 0 while the core domain is in reset.
 
@@ -644,10 +679,12 @@ Slot claims in the top
 ----------------------
 
 The top keeps a slot per ``{flow, seq[3:0]}`` with a claimed bit and a valid
-bit, and a head per flow. A word 0 is judged against the top's head of its
-flow, with the same window rule as the filter and with a bypass for a head
-advance in the same cycle, and against the slot's bits at the start of the
-cycle:
+bit, and a head per flow. Each of the two groups (``g = seq[0]``) has a claim
+unit that takes one word 0 at a time from the port queues, round-robin over
+the ports. The claim unit judges the word against the top's head of its flow
+and against the slot's bits as they stand at the start of the cycle. The window
+rule is the filter's, with ``head + 1`` in place of the head when a pick of the
+same flow commits in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -656,23 +693,39 @@ cycle:
    * - Word 0 finds
      - Outcome
    * - in window, slot neither claimed nor valid
-     - claims the slot, later words of the write are stored
+     - claims the slot at the edge that writes word 0 to bank ``(g,0)`` and
+       the header to address bank ``g``. The later words of the write are
+       stored.
    * - in window, slot claimed or valid
-     - dropped as a held duplicate (``HELD_DUP``), its words discarded
-   * - out of window
-     - dropped as late (``LATE``), its words discarded
+     - dropped as a held duplicate (``HELD_DUP``) without a bank write, its
+       later words discarded
+   * - out of window, behind or ahead of the head
+     - dropped as late (``LATE``) without a bank write, its later words
+       discarded
 
-A write that claimed its slot ends in one of three ways. Word 3 with
-``iw_good`` set marks the slot valid. Word 3 with ``iw_good`` clear, or an
-abort, frees the slot (``FREED``) and nothing is delivered. An abort or a word
-3 of a discarded write only closes the port's word state.
+A word 0 that can claim waits while a delivery read holds bank ``(g,0)`` and
+is judged again in the next cycle. A claim unit takes its next word 0 only after
+the previous claim has entered the tables, so it makes at most one claim every
+two core cycles.
+
+A write that claimed its slot ends in one of three ways:
+
+* Word 3 with ``iw_good`` set is written to bank ``(g,3)`` and turns the
+  claimed bit into the valid bit.
+* Word 3 with ``iw_good`` clear is still written to bank ``(g,3)``. The slot is
+  freed (``FREED``) from the edge of that write, and nothing is delivered.
+* An abort frees the slot (``FREED``) at the edge where it is taken. It needs
+  no bank.
+
+An abort or a word 3 of a discarded write only closes the port's word state.
+The write of a freed slot is lost until the sender retries it.
 
 When the slot at a flow's head is valid, the head scan can pick it. The pick
 advances the head, clears both bits of the slot, reads the write from the
-banks and starts the broadcast and the ack. A valid bit set in one cycle can be
-picked from the next. There is at most one pick per two core cycles, the choice
-among ready flows is round-robin, and no pick starts while ``CTRL.pick_enable``
-is 0 or while the delivery buffer cannot take the reads.
+banks and starts the broadcast and the ack. A write whose word 3 is written at
+one edge can be picked at the next. There is at most one pick per two core
+cycles, the choice among ready flows is round-robin, and no pick starts while
+``CTRL.pick_enable`` is 0 or while the delivery buffer cannot take the reads.
 
 Delivery port
 -------------
@@ -718,13 +771,14 @@ write of ``ack_flow`` up to and including ``ack_seq`` has been taken and will be
 delivered unless ``rst_core_n`` intervenes. Since a head advances by one, the
 acks of one flow come for consecutive sequence numbers in order.
 
-The ack leaves ``(from the RTL)`` core cycles after the pick (3 planned), once
-both bank reads of the write are issued and the broadcast of the new head has
-reached every partition's head copy. It does not wait for ``dlv_ready``, so the
-ack of a write can come before, with or after the acceptance of its beats.
-Acks run ahead of delivery by at most the delivery buffer depth of
-``(from the RTL)`` writes, because picks stop when that buffer is full. No
-sender can learn of a window that a partition has not seen.
+The ack leaves once both bank reads of the write are issued and the broadcast
+of the new head has reached every partition's head copy. The delay from the
+pick and the size of the delivery buffer are given in *Lobster-ROB
+specification*, section "Pipeline figures". The ack does not wait for
+``dlv_ready``, so the ack of a write can come before, with or after the
+acceptance of its beats. Acks run ahead of delivery by at most the writes that
+the delivery buffer holds, because picks stop when it is full. No sender can
+learn of a window that a partition has not seen.
 
 Egress pass-through
 -------------------
@@ -757,11 +811,14 @@ data phase" and "HREADY: the handshake that makes wait states possible".
 A transfer gets ERROR when:
 
 * ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not 0,
-* the offset is not in the map below,
-* it reads or writes a core-domain register while ``STATUS`` bit 0 is set,
+* the offset is not in the map below, which includes a port counter offset
+  with ``e`` of 5 to 7,
+* it reads or writes a core-domain register (``COUNTER_CLEAR`` included) while
+  ``STATUS`` bit 0 is set,
 * it reads or writes a port counter while ``STATUS`` bit 1 is set.
 
-The reset state is judged at the edge that samples the address phase. A read
+``ID``, ``CTRL`` and ``STATUS`` are never refused for a reset. The reset state
+is judged at the edge that samples the address phase. A read
 whose domain enters reset during its wait state gets OKAY with the value seen
 at the capture edge. Writes to read-only registers are ignored with OKAY.
 Unused bits read 0 and are ignored on writes.
@@ -803,7 +860,8 @@ Register map
      - quarter
      - bit 0 core domain in reset, bit 1 half domain in reset (both as the
        top's synchronizers see them), bit 2 delivery backpressured
-       (``dlv_valid`` high and ``dlv_ready`` low)
+       (``dlv_valid`` high and ``dlv_ready`` low in the previous core cycle,
+       0 while bit 0 is set)
    * - 0x010
      - ``DELIVERED``
      - ro
@@ -855,18 +913,21 @@ Register map
        bit ``i`` for ``seq[3:0] = i``
 
 The four top counters are 16 bits, saturate at 0xFFFF, and are cleared by
-``rst_core_n`` and by ``COUNTER_CLEAR``. A port counter offset with ``e`` of 5
-to 7 is not in the map.
+``rst_core_n`` and by ``COUNTER_CLEAR``. ``HELD_DUP`` and ``LATE`` can rise by
+2 in one core cycle (one event per group), and ``FREED`` by up to 3 (one abort
+and one bad eop per group).
 
 ``COUNTER_CLEAR`` flips a ``clk_quarter`` toggle, and the core clears its
 counters once for each change it sees. It counts as a core-domain register for
 the ERROR rule. While the core domain is in reset its
 copy of the toggle follows the toggle, so the end of a core reset brings no
-clear. ``rst_quarter_n`` sets the toggle to 0, and if it was 1 the core sees a
-change and clears the top counters once.
+clear. ``rst_quarter_n`` alone sets ``pick_enable`` back to 1 and the toggle
+to 0. If the toggle was 1, the core sees a change and clears the top counters
+once.
 
-A ``CTRL`` write takes effect in the core ``(from the RTL)`` core cycles after
-the edge that ends its data phase.
+``pick_enable`` changes at the ``clk_quarter`` edge that ends the write's data
+phase. When the head scan sees it is given in *Lobster-ROB specification*,
+section "Pipeline figures". A pick that has loaded is delivered and acked.
 
 Reset at the ports
 ------------------
@@ -886,7 +947,9 @@ Reset at the ports
      - no effect
    * - ``lnk*_credit``
      - 0, then the discarded entries only
-     - 0, then the full depth
+     - 0 from the half edge after the partition's synchronizer asserts (so
+       credits can still come in the first 2 or 3 half cycles), then the full
+       depth
      - no effect
    * - ``egr*``
      - passes
@@ -918,12 +981,35 @@ discarded to its end, and its credits are counted for return. After
 ``rst_core_n`` all heads are 0, so writes are in window only from sequence
 number 0 of each flow.
 
-After a reset ends, each port accepts from the first cycle in which the
-synchronized reset is released, ``(from the RTL)`` core cycles after
-``rst_core_n`` rises and ``(from the RTL)`` half cycles after ``rst_half_n``
-rises. The link sender can send from the cycle after it receives its first
-credit. The testbench makes an access in the first cycle after each reset
-ends.
+A reset ends at different edges for each port. The table counts the edges of
+the named clock after the pin rises, from 1, in the layout's view of an aligned
+edge (zero-delay simulation can show a ``clk_half`` step one half cycle
+earlier).
+
+.. list-table:: Release after a reset
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Edge
+   * - ``rst_core_n``: core registers answer AHB accesses with OKAY
+     - address phase sampled after ``clk_core`` edge 3
+   * - ``rst_core_n``: ``iw_ready`` can be 1, picks and delivery can start
+     - ``clk_core`` edge 4
+   * - ``rst_core_n``: partition core side reads its FIFO
+     - ``clk_core`` edge 10
+   * - ``rst_core_n``: partition half side takes new writes into the FIFO and
+       sends the credits it owes
+     - a write whose beat 0 is captured at or after the first ``clk_half``
+       edge following ``clk_core`` edge 10. Earlier writes are discarded with
+       their credits returned.
+   * - ``rst_half_n``: port counters answer AHB accesses with OKAY
+     - address phase sampled after ``clk_half`` edge 3
+   * - ``rst_half_n``: first credits on ``lnk*_credit``
+     - ``clk_half`` edge 5, if the core side runs
+
+The link sender can send from the cycle after it receives its first credit.
+The testbench makes an access in the first cycle after each reset ends.
 
 Requests that meet
 ------------------
@@ -939,8 +1025,9 @@ happen and the testbench must accept both.
    * - Case
      - Outcome
    * - two copies of one write, as word 0 on two ports in one cycle, slot free
-     - one claims the slot and the other is a held duplicate. Which port wins
-       is free. The write is delivered once.
+     - the claim unit takes them one at a time. The first claims, and the
+       second is judged after the claim has entered the tables, so it is a held
+       duplicate. Which port wins is free. The write is delivered once.
    * - a second copy on the same port, right behind the first
      - held duplicate
    * - a copy while the first is claimed or valid
@@ -948,43 +1035,60 @@ happen and the testbench must accept both.
    * - a copy after its write was picked
      - the filter drops it as a duplicate if the head copy has advanced, else
        the top drops it as late. It does not claim.
-   * - a copy in the cycle its write is picked
+   * - a copy judged in the cycle its write is picked
      - judged against the new head through the bypass, so it is late
-   * - word 0 of S+16 in the cycle S is picked
-     - in window against the new head, it claims the slot that the pick frees
-       in that cycle. The delivery reads of S win their banks, so S is
+   * - a copy ahead of the window at the top
+     - late. It cannot occur, because no head copy is ahead of the top's head.
+   * - word 0 of S+16 judged in the cycle S is picked
+     - in window through the bypass, but the slot still reads valid, so it is a
+       held duplicate. It cannot occur, because no filter passes S+16 before
+       the head copies hold S+1, which is after the pick. From the next cycle
+       S+16 can claim, and the delivery reads of S win their banks, so S is
        delivered with its own data.
    * - the claiming copy fails its CRC after a good copy was dropped as a held
        duplicate
      - the slot is freed and nothing is delivered. The write is lost until the
        sender retries it.
-   * - word 0 of a copy in the cycle another port's claiming copy frees the
-       slot (bad CRC or abort)
-     - the claim sees the slot claimed, so the copy is a held duplicate and the
+   * - word 0 of a copy judged in the cycle in which another port's claiming
+       copy writes its bad word 3 or has its abort taken
+     - the slot still reads claimed, so the copy is a held duplicate and the
        write waits for a later retry
+   * - word 0 of a copy judged in the cycle after that bad word 3 or abort
+     - the slot reads free and the copy claims it
    * - word 0 of a copy in the cycle the claiming copy's word 3 sets valid
      - held duplicate
    * - delivery read and ingress write on one bank in one cycle
-     - the read is served, the word waits in its port's bank-side stage
+     - the read is served, and the word waits in its port queue. A word 0 that
+       waits is judged again in the next cycle.
    * - two or more ports want one bank in one cycle
      - one is served, chosen round-robin, the others wait. The order between
        ports is free, and the words of one port keep their order.
    * - two flows ready in one cycle
      - round-robin, the order between flows is free
    * - ``CTRL.pick_enable`` cleared while flows are ready
-     - picks can start until the write reaches the core (see ``CTRL``). A pick
-       that starts is delivered and acked.
+     - picks can start until the head scan sees the write (see ``CTRL``). A
+       pick that starts is delivered and acked.
    * - broadcast write of a head copy entry at the edge where the filter reads
        it
      - the filter sees the old or the new head (free), never a mix. Either is
        safe because the top repeats the check.
    * - FIFO write and read near one entry
      - the read side sees an entry only through the write pointer, after it is
-       written. An entry is written again only after its credit came back,
-       which is after its read.
-   * - a reset in any cycle of a word crossing between clocks
-     - the word is read before the crossing is blocked or discarded with the
-       FIFO. The top sees a complete write or an abort, never a mix.
+       written. The write side judges full from the read pointer that it has
+       already counted, so an entry is written again only after its credit came
+       back, which is after its read.
+   * - read pointer moving at an aligned edge
+     - the half side sees the old or the new pointer (free). The freed entry is
+       credited at that edge or one half cycle later, never twice.
+   * - abort condition and a new sop entry in one cycle
+     - exactly one abort is sent, ahead of the sop word
+   * - ``rst_half_n`` in any cycle of a word crossing between clocks
+     - the core side blocks first. A word already in the partition output
+       register still transfers, then the abort follows. The top sees a
+       complete write or an abort, never a mix.
+   * - ``rst_core_n`` in any cycle of a word crossing between clocks
+     - the half side blocks first, and the write is discarded to its end. The
+       top and the core side are cleared, so nothing of the write remains.
    * - an AHB read of a counter in the cycle it increments
      - the value before or after the increment (free), as one coherent value.
        The increment is not lost.

@@ -105,48 +105,65 @@ Sync phase
 The neighbouring blocks divide the same PLL, so the divided clocks must rise on
 the same core edges as theirs. We number the ``clk_core`` rising edges E0, E1
 and so on. The chip's sync generator drives ``div_sync`` high for one core
-cycle, and it is sampled high at edge E\ :sub:`s`. From at most eight core
-cycles later, ``clk_half`` rises at the edges E\ :sub:`s+2j` and
-``clk_quarter`` at E\ :sub:`s+4j`. A core edge at which the slower clock also
-rises is called an aligned edge.
+cycle, and it is sampled high at edge E\ :sub:`s`. Once the dividers are
+aligned, ``clk_half`` rises at the edges E\ :sub:`s+2j` and ``clk_quarter`` at
+E\ :sub:`s+4j`. A core edge at which the slower clock also rises is called an
+aligned edge.
 
 ``div_sync`` is captured once, in a register without reset on the balanced
 ``clk_core`` tree. That register feeds two counters:
 
-* The phase counter is a 2-bit count on the balanced ``clk_core`` tree. Its
-  value is 0 in the core cycle that begins at an edge where ``clk_quarter``
-  rises. The captured pulse loads it so that this holds from the next core
-  cycle on.
+* The phase counter is a 2-bit count on the balanced tree. The captured pulse
+  loads it with 1 at E\ :sub:`s+1`, so its value is 0 in every core cycle
+  that begins at E\ :sub:`s+4j`, where ``clk_quarter`` rises.
 * The divider counts sit on an early branch of ``clk_core`` and drive only the
-  clock muxes. Outside a full reset, a divider that differs from the phase
-  counter realigns by holding its count, so its output stays high or low for
-  extra core cycles. A phase only gets longer, never shorter, and the divider
-  is aligned within eight core cycles of the pulse.
+  clock muxes. Each divider follows a target count taken from the phase
+  counter. When the target equals its count or is one ahead, the divider takes
+  it. Otherwise it holds its count, and its output stays high or low for extra
+  core cycles. A phase only gets longer, never shorter.
 
-While all three functional reset pins are low together, the captured pulse
-loads the divider counts directly. This is the only way out of an unknown
-count at power-up. No functional reset forces a divider or the phase counter,
-because a reset of this block alone must keep the phase of its neighbours.
+The ``clk_half`` divider is one bit and always follows. The ``clk_quarter``
+divider holds for at most two edges. Both divided clocks follow the sync phase
+from E\ :sub:`s+2` at the latest, well inside the eight core cycles that the
+requirements allow.
 
-Each ``clk_half`` phase is one core cycle, so that clock cannot get a short
-phase. A direct load can cut one ``clk_quarter`` phase to one core cycle if the
-count was known and out of phase, as after a scan shift. This can only happen
-inside a full reset, with all functional registers held in reset, and the
-divider simulation after a scan shift checks for it.
+No functional reset forces a divider or the phase counter, because a reset of
+this block alone must keep the phase of its neighbours.
+
+Divider load in a full reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A full reset is the one exception. The clock unit passes the AND of the three
+reset pins through a 2-flop synchronizer on ``clk_core``, and a pulse captured
+while that output is set loads both divider counts directly at
+E\ :sub:`s+1`. This is the only way out of an unknown count, as at power-up in
+a four-state simulation or after a scan shift has loaded arbitrary values.
+
+A pulse therefore loads only when it is sampled at least 2 core edges after all
+three pins are low. A pulse sampled up to the edge that first sees a pin
+released can still load, because the synchronizer lags the pins by two edges.
+The chip must send one pulse in every full reset, sampled at least 2 core edges
+after all three pins are low and at least 8 core cycles before the first pin is
+released.
+
+This has one known limitation. A direct load can cut one ``clk_quarter`` phase
+to a single core cycle when the count was known but out of phase, as after a
+scan shift or in a full reset whose pulse sets a new phase. ``clk_half`` cannot
+get a short phase, because each of its phases is one core cycle. The short
+phase can only occur inside a full reset, while every functional register is
+held in reset. We accept it because a load that may cut a phase is the only way
+to leave an unknown count. The divider simulation exempts phases that overlap a
+full reset from its short-phase check and checks every other phase.
 
 Phase enables
 ~~~~~~~~~~~~~
 
-The phase counter gives two enables in the ``clk_core`` domain:
-
-* ``half_last`` is high in the core cycle that ends at an aligned ``clk_half``
-  edge (phase 1 or 3).
-* ``quarter_last`` is high in phase 3.
-
-A core-side pulse meant for a slower clock is launched at the core edge that
-opens a ``*_last`` cycle and held for the whole slow cycle. A slow-side event
-is counted once on the core side, either as a toggle whose change is detected
-or with the enables.
+The phase counter also gives ``half_last`` (phase 1 or 3, the core cycle that
+ends at an aligned ``clk_half`` edge) and ``quarter_last`` (phase 3) in the
+``clk_core`` domain. No crossing in the design needs them, and they have no
+reader. Every signal that crosses between functional clocks is a level or a
+toggle, and the receiving side samples it as a coherent snapshot. The phase
+counter stays as the reference that the dividers follow.
 
 Timed crossings
 ~~~~~~~~~~~~~~~
@@ -184,12 +201,15 @@ inter-clock uncertainty below adds 80 ps.
 
 The RTL keeps to these rules at each crossing:
 
-* The fast side can sample slow-side levels on every edge.
-* The slow side samples fast-side levels (FIFO pointers, the head copy) as one
-  coherent snapshot. Where fast-side data can change on the aligned edge, as
-  for the head copy read by the filter, hold is a true check with no exception.
-* There is no multicycle or false path between functional clocks unless the RTL
-  guarantees it and a testbench assertion checks it.
+* The fast side can sample slow-side levels on every edge. A slow-side event
+  crosses as a toggle (``COUNTER_CLEAR``), and the fast side acts once on each
+  change.
+* The slow side samples fast-side levels (the FIFO read pointer, the head
+  copy, the run flags of the reset sequencing) as one coherent snapshot. No
+  fast-side pulse crosses to a slower clock.
+* Where fast-side data can change on the aligned edge, as for the head copy
+  read by the filter, hold is a true check with no exception.
+* There is no multicycle or false path between functional clocks.
 
 Between ``clk_half`` and ``clk_quarter`` the planned offset is 0 ps, so those
 crossings (``st_sel`` and ``st_data``) get the full ``clk_half`` period for
@@ -206,10 +226,14 @@ Resets
 ``rst_core_n``, ``rst_half_n`` and ``rst_quarter_n`` are active low, one per
 functional clock. The first two are asynchronous at the pins and are
 synchronized in both edges by each level that uses them (``rob_reset_sync``, a
-plain flop chain, so that all registers can be scan flops). All logic then
-uses a synchronous reset. ``rst_quarter_n`` is already synchronous to
-``clk_quarter``, as HRESETn is, and is used directly. Its removal is timed, so
-the first AHB transfer after it rises is seen.
+plain flop chain). The clock unit of the top uses three stages, and each
+partition uses two stages for each pin on each of its two clocks. All logic
+then uses a synchronous reset. ASAP7 has no scan flop with an asynchronous
+clear, so the clocks must run during every reset.
+
+``rst_quarter_n`` is already synchronous to ``clk_quarter``, as HRESETn is, and
+is used directly. Its removal is timed, so the first AHB transfer after it
+rises is seen.
 
 Single resets
 ~~~~~~~~~~~~~
@@ -218,7 +242,11 @@ When one side of a crossing is reset alone, the side that keeps running first
 blocks the crossing from the resetting side, and only then are the resetting
 side's registers cleared. Without this order an asynchronous reset edge could
 clear the FIFO write pointer slightly before the read pointer and make the read
-side take a stale entry.
+side take a stale entry. In each partition both sides see each pin through
+their own synchronizers. The side being reset stops as soon as its
+synchronizer shows the reset, and its clear follows a fixed delay later. The
+other side blocks within that delay, and it reads the resetting side's run
+flag as a timed level before it takes up the crossing again.
 
 .. list-table::
    :header-rows: 1
@@ -228,32 +256,35 @@ side take a stale entry.
      - Cleared
      - Seen by the rest
    * - ``rst_core_n``
-     - Heads (to 0), slot state, crossbar, delivery, acks, the core side of
-       each partition FIFO, the head copies (to 0), ``rd_open``, the top
-       counters
-     - Each partition's half side blocks its crossing within 3 half cycles,
-       and the core side clears at least 8 core cycles after the pin falls.
-       Both FIFO pointers are cleared. The credits of the discarded entries are
-       counted on ``clk_half`` and returned after both sides are out of reset.
-       Held and acked writes that were not delivered are lost.
+     - Heads (to 0), slot state, crossbar, delivery, acks, the top counters,
+       the core side of each partition FIFO with ``rd_open``, and the head
+       copies (to 0)
+     - Each partition's core side stops popping and sending aborts at the 2nd
+       or 3rd core edge after the fall. The half side stops writing the FIFO
+       and freezes its credit count within 3 half cycles, then clears the
+       write pointer, counts the discarded entries and drops the open write.
+       The core side clears at the 10th or 11th core edge. After release only
+       the credits of the discarded entries and words are returned. Held and
+       acked writes that were not delivered are lost.
    * - ``rst_half_n``
      - Link receive, CRC, filter, FIFO write side, credit logic and port
        counters of all eight partitions
-     - The core side blocks within 3 core cycles, and the half side clears at
-       least 3 half cycles after the pin falls. Both FIFO pointers are cleared.
-       If ``rd_open`` is set, the core side sends the top an abort, so the
-       claimed slot is freed. The full depth of credits is returned once both
-       sides are out of reset.
+     - The link input drops beats from the 2nd or 3rd half edge, and
+       ``credit`` is 0 from the next half edge. Within 3 core cycles the core
+       side treats the FIFO as empty, holds its read pointer at 0 and sends the
+       top an abort if ``rd_open`` is set, so the claimed slot is freed. The
+       half side clears at the 5th or 6th half edge. The full depth of credits
+       is returned once both sides run.
    * - ``rst_quarter_n``
-     - AHB registers (``CTRL`` back to 1, the clear toggle back to 0,
+     - AHB registers (``pick_enable`` back to 1, the clear toggle back to 0,
        ``st_sel`` back to 0)
-     - Picking goes on, since ``pick_enable`` resets to 1. If an odd number of
-       counter clears had been written, the core sees one more change of the
-       toggle and clears the top counters.
+     - Picking goes on, since ``pick_enable`` resets to 1. If the toggle was 1,
+       the core sees one change and clears the top counters once.
 
 ``rd_open`` is kept on the read side of each FIFO and records that a sop word
-has gone to the top with no eop yet. ``rst_half_n`` does not clear it. The
-dividers, the phase counter and the egress flops have no reset.
+has gone to the top with no eop or abort yet. ``rst_half_n`` does not clear it.
+The dividers, the phase counter, ``div_sync`` capture and the egress flops have
+no reset.
 
 Any two resets together act as the two single resets at once. The resets can be
 released in any order.
@@ -262,10 +293,9 @@ Full reset
 ~~~~~~~~~~
 
 A full reset is all three pins low together. It is required at power-up and
-after each scan shift. One ``div_sync`` pulse must arrive within each full
-reset, at least 8 core cycles before the first of the three pins is released.
-The pulse loads the dividers, and the divided clocks run in the sync phase from
-then on.
+after each scan shift, and it must contain one ``div_sync`` pulse as given in
+"Divider load in a full reset". The pulse loads the dividers, and the divided
+clocks run in the sync phase from then on.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -276,16 +306,13 @@ reset we count from the fall of the pin:
 
 * the running side sees the reset through its synchronizer and blocks the
   crossing,
-* the resetting side sees it through its synchronizer and clears after a delay
-  that is longer than the block time,
-* the pin then stays low for one more edge of the slowest clock involved,
-  because it is asynchronous to that clock.
+* the resetting side stops at the 2nd or 3rd edge of its clock (two
+  synchronizer stages, and the pin is asynchronous to the clock), and its clear
+  is asserted a fixed number of cycles later, after the block,
+* its registers take their reset values at the next edge, and the pin then
+  stays low for one more edge of the slowest clock involved.
 
-In a full reset, edges of ``clk_half`` and ``clk_quarter`` count only from the
-point where the dividers are aligned, at most 8 core cycles after the pulse.
-The testbench applies each reset at its minimum length.
-
-.. list-table:: Reset lengths (filled from the RTL)
+.. list-table:: Reset lengths
    :header-rows: 1
    :widths: 18 50 32
 
@@ -293,23 +320,28 @@ The testbench applies each reset at its minimum length.
      - Terms
      - Minimum low time
    * - ``rst_core_n``
-     - half side blocks within 3 half cycles of the fall, core side clears
-       ``(from the RTL)`` core cycles after the fall (at least 8), then one
-       half cycle more
-     - ``(from the RTL)`` core cycles
+     - half side blocks within 3 half cycles (6 core cycles) of the fall. Core
+       side stops at core edge 2 or 3, its clear is asserted 7 cycles later,
+       and its registers are reset at edge 10 or 11. One half cycle more.
+     - 13 core cycles
    * - ``rst_half_n``
-     - core side blocks within 3 core cycles of the fall, half side clears
-       ``(from the RTL)`` half cycles after the fall (at least 3), then one
-       half cycle more
-     - ``(from the RTL)`` half cycles
+     - core side blocks within 3 core cycles of the fall. Half side stops at
+       half edge 2 or 3, its clear is asserted 2 cycles later, and its
+       registers are reset at half edge 5 or 6. One half cycle more.
+     - 7 half cycles
    * - ``rst_quarter_n``
      - one ``clk_quarter`` edge with the pin low (synchronous, no
        synchronizer)
      - 1 quarter cycle
    * - full reset
-     - pulse at least 8 core cycles before the first release, and each pin
-       then held for its minimum after alignment
-     - ``(from the RTL)`` core cycles after the pulse
+     - pulse sampled at least 2 core edges after all three pins are low and
+       at least 8 core cycles before the first release. From an unknown
+       count (power-up, scan shift) the divided clocks run only from the load
+       at E\ :sub:`s+1`, so ``rst_half_n`` gets its 7 half cycles at
+       E\ :sub:`s+2` to E\ :sub:`s+14`. Each pin also meets its own minimum.
+     - 14 core cycles after E\ :sub:`s`
+
+The testbench applies each reset at its minimum length, alone and together.
 
 Port partition pipeline
 -----------------------
@@ -320,15 +352,16 @@ The partition runs one write as eight beats on ``clk_half``:
    ``lnk_hdr``, ``lnk_sop``, ``lnk_eop``).
 #. CRC check. CRC-32 over the header word and the eight data beats, one beat
    per cycle. The verdict is ready with the last beat.
-#. Filter. At beat 0 the sequence number is compared with the partition's
-   copy of the flow's head. Duplicates and out-of-window writes never enter
-   the FIFO, and their credits are returned as their words would have formed.
+#. Filter. The head copy of the flow is sampled at beat 0 and the verdict is
+   made at beat 1. Duplicates and out-of-window writes never enter the FIFO,
+   and their credits are returned as their words would have formed.
 #. Word assembly. Two beats form one 128-bit word.
-#. Ingress FIFO. Each entry holds the word, sop, eop, the CRC verdict (with eop)
-   and the 64-bit header (with sop). The depth is 12 entries planned, and 8 to
-   14 are accepted after trial synthesis. Binary pointers cross as timed
-   levels.
-#. Credits. One credit is one FIFO entry, returned on ``credit[1:0]``.
+#. Ingress FIFO. 14 entries of 195 bits: the word, sop, eop, the CRC verdict
+   (with eop) and the 64-bit header (with sop). Binary pointers with a wrap
+   bit cross as timed levels, and the read side uses one-hot select
+   registers.
+#. Credits. One credit is one FIFO entry, returned on ``credit[1:0]``. Owed
+   credits wait in a counter and leave at most 3 per half cycle.
 #. Egress pass-through. The owner's 72-bit slice of the egress bus goes through
    exactly two flop stages.
 #. Counters. Five 16-bit saturating counters, read by the top through
@@ -336,7 +369,8 @@ The partition runs one write as eight beats on ``clk_half``:
 
 On the core side the read logic takes at most one word per core cycle into the
 partition output register (``iw_*``) and sends aborts for writes that cannot
-complete.
+complete. The edges of a write through the partition are given in "Pipeline
+figures" below.
 
 FIFO depth
 ~~~~~~~~~~
@@ -345,36 +379,114 @@ At line rate a link fills one entry every 4 core cycles. The credit loop, from
 the core edge that frees an entry to the edge that writes the next word into
 it, runs through the half-side credit register, the sender's credit register,
 two beats on the link and the word write. That is about 5 half cycles, so about
-3 entries keep the link busy when the top never stalls. The rest of a 12-entry
-FIFO (9 entries, 36 core cycles at line rate) absorbs waits for the banks. The
-final depth is ``(from the RTL)`` and is set by the sustained-workload run
-(planned).
+3 entries keep the link busy when the top never stalls. The other entries
+absorb waits for the banks in the top.
+
+The depth was left open between 8 and 14 entries until trial synthesis. At 12
+entries the partition came to 13,516 cells against the estimate of 19,000 (run
+``port-synth-d12``, *Partition trial synthesis and FIFO depth*). Two more
+entries cost about 1,400 cells, so we set the depth to 14, the value nearest
+the estimate inside the accepted range (14,919 cells in run
+``port-place-d14``). The 11 entries beyond the credit loop cover 44 core cycles
+of bank waits at line rate.
 
 Top pipeline
 ------------
 
-* Clock unit (``u_clock``). Dividers, sync capture, phase counter and enables,
-  scan clock muxes and reset synchronizers.
+* Clock unit (``u_clock``). Dividers, sync capture, phase counter, scan clock
+  muxes and reset synchronizers.
 * Ingress crossbar (``clk_core``). One transport register per port beside its
-  partition, a second stage near the banks, then one arbiter per bank. Word
-  ``w`` of a write in group ``g = seq[0]`` goes to data bank ``(g, w)`` at index
-  ``{flow, seq[3:1]}``, and the header to address bank ``g`` at the same index.
-  Each bank serves one access per cycle. A scheduled delivery read goes first,
-  else one ingress write chosen round-robin over the ports that want it.
+  partition, then a port queue beside the banks. Word ``w`` of a write in group
+  ``g = seq[0]`` goes to data bank ``(g, w)`` at index ``{flow, seq[3:1]}``.
+  Words 1 to 3 are arbitrated at their banks, round-robin over the ports that
+  want them. Word 0 and the header (address bank ``g``, same index) are
+  written by the claim unit of group ``g`` at the claim. A scheduled delivery
+  read takes its bank before any ingress word.
 * Slot state (``clk_core``). A claimed bit and a valid bit per slot (512 of
-  each) and 32 heads of 12 bits. The claim repeats the window check against
-  the top's head, with a bypass for a head advance in the same cycle.
-* Head scan (``clk_core``). A flow is ready when its head slot is valid. A
-  round-robin pick over 32 flows, at most one per two core cycles, commits the
-  head write, advances the head and clears the slot. Words 0 and 1 and the
-  address are read in the next cycle and words 2 and 3 in the cycle after.
-* Delivery (``clk_core``). Two 256-bit beats per write on a valid/ready port.
-* Head broadcast. Each head advance goes to all partitions with a fixed
-  latency of ``(from the RTL)`` core cycles, through one register copy per
-  partition.
+  each, never both set) and 32 heads of 12 bits. Each group has a claim unit
+  that takes one sop at a time. It repeats the window check against the top's
+  head, with a bypass for a pick of the same flow in the same cycle, and
+  claims at the write of word 0. The outcomes are given in
+  *Lobster-ROB interface*, section "Slot claims in the top".
+* Head scan (``clk_core``). A flow is ready when its head slot is valid. The
+  scan also looks at a good eop registered at the last edge, so a write can be
+  picked one edge after its word 3 is written. A round-robin pick over 32 flows, at most one per two core
+  cycles, loads the pick register. At the next edge the head advances and the
+  slot is cleared, and words 0 and 1 and the address are read, then words 2
+  and 3 one cycle later. ``pick_enable`` is registered once in the core.
+* Delivery (``clk_core``). Two 256-bit beats per write on a valid/ready port,
+  through a beat buffer behind the output register. A pick reserves two beat
+  places and picks stop while fewer than two are free.
+* Head broadcast. One register copy per partition, placed beside it. Every
+  partition writes its head copy at the edge that loads the ack register.
 * Acks. The ack leaves once the bank reads are issued and the broadcast has
   reached all head copies. It does not wait for delivery backpressure.
 * Registers (``clk_quarter``). A 32-bit AHB-Lite slave.
+
+Pipeline figures
+~~~~~~~~~~~~~~~~
+
+The table below holds every figure of the top's pipeline and buffers. The
+other sections and *Lobster-ROB interface* refer to it. Edges are ``clk_core``
+edges of an uncontended write with ``dlv_ready`` high, counted from the edge
+that captures the last link beat (edge 0). P is the edge that loads the pick
+register.
+
+.. list-table:: Top pipeline
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step or buffer
+     - Edge or size
+   * - last beat in the link input register
+     - 0
+   * - CRC verdict, last word and write pointer written into the FIFO
+       (``clk_half``)
+     - 2
+   * - word in the partition output register (``iw_*``)
+     - 3
+   * - word transferred into the transport register beside the partition
+     - 4
+   * - word at the head of its port queue beside the banks, its bank request
+       registered
+     - 5
+   * - word 3 granted into the input register of bank ``(g,3)``, its eop event
+       registered
+     - 6
+   * - word 3 written into the macro, pick register loads
+     - 7 (P)
+   * - head advances, slot cleared, words 0 and 1 and the address granted into
+       their bank input registers
+     - 8 (P+1)
+   * - words 0 and 1 read in the macros, words 2 and 3 granted, broadcast
+       registers load (``hb_valid`` high for one cycle)
+     - 9 (P+2)
+   * - words 2 and 3 read, beat 0 written into the delivery buffer, every
+       partition writes its head copy, ack register loads (``ack_valid`` high
+       in the next cycle)
+     - 10 (P+3)
+   * - beat 0 in the output register (``dlv_valid`` high)
+     - 11 (P+4)
+   * - first delivery beat accepted
+     - 12 (P+5)
+   * - bank input registers
+     - ``ce``, ``we``, ``addr`` and ``wdata`` of all ten banks, so every path
+       across the SRAM band starts and ends at a register
+   * - port queue beside the banks
+     - 2 words (a head register and a spare), plus the transport register
+   * - ``iw_ready``
+     - a registered credit count beside each partition, two credits, returned
+       one per queue entry freed
+   * - claim unit
+     - one sop at a time per group, at most one claim per group every two
+       cycles
+   * - delivery beat buffer
+     - 6 beats behind the output register, address, flow and sequence kept
+       once per write, at most 4 writes picked and not yet fully accepted
+   * - ``CTRL.pick_enable`` write to the head scan
+     - registered at the first core edge after the ``clk_quarter`` edge that
+       ends the data phase. The pick register can still load at that edge and
+       no new pick loads from the next one.
 
 Latency
 ~~~~~~~
@@ -382,38 +494,11 @@ Latency
 Latency is counted on ``clk_core`` edges, from the edge that captures the last
 link beat in the partition's input register to the edge at which the first
 delivery beat is accepted. Both ends are capture edges, so one monitor sampling
-``lnk*`` and ``dlv*`` on ``clk_core`` measures it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 15
-
-   * - Step (uncontended, ``dlv_ready`` high)
-     - Edge
-   * - last beat in the link input register
-     - 0
-   * - CRC verdict and last word written into the FIFO (``clk_half``)
-     - 2
-   * - write pointer seen on ``clk_core``, word in the partition output register
-     - 3
-   * - transport register beside the partition
-     - 4
-   * - crossbar register beside the banks, claim checks
-     - 5
-   * - bank write, valid set
-     - 6
-   * - head scan pick
-     - 7
-   * - bank read of words 0 and 1
-     - 8
-   * - delivery register, ``dlv_valid`` high
-     - 9
-   * - first delivery beat accepted
-     - 10
-
-The specification's limit is 13 cycles, which leaves 3 cycles for stages that
-the RTL adds. The count in the RTL is ``(from the RTL)``, and the latency run
-of the top testbench measures it (planned).
+``lnk*`` and ``dlv*`` on ``clk_core`` measures it. The table above gives 12
+cycles against the specification's limit of 13, and the latency run of the
+top testbench measures 12 (``latency_cycles``, *Top datapath pipelined for the
+SRAM band*). Before the bank input registers were added it measured 10 (*Top
+testbench against mutants and coverage*).
 
 Single flow
 ~~~~~~~~~~~
@@ -423,19 +508,20 @@ Its window holds 16 writes, so write S+16 can only be sent once S is acked, and
 its beat 0 must be captured within 32 core cycles of the capture of S's beat 0.
 
 We count from beat 0 of S at edge 0. Beat 7 is captured at edge 14. Let
-``L_pick`` be the edges from the last beat to the pick (7 in the table) and
-``L_ack`` the edges from the pick to the ack output register (3 planned:
-reads issued at pick + 2, head copies written by then). The sender registers
-the ack on ``clk_core`` at edge R = 14 + ``L_pick`` + ``L_ack`` + 1 and
-launches beat 0 on the next ``clk_half`` edge after R, which is captured two
-core cycles later. With the planned values R is 25, beat 0 leaves at 26 and is
-captured at 28.
+``L_pick`` be the edges from the last beat to the pick register and ``L_ack``
+the edges from the pick register to the ack register, both from the table
+above. The sender registers the ack on ``clk_core`` at edge
+R = 14 + ``L_pick`` + ``L_ack`` + 1 and launches beat 0 on the next
+``clk_half`` edge after R, which is captured two core cycles later.
 
 Since ``clk_half`` rises only at even edges, the capture is at edge
 2 * floor(R / 2) + 4, and the loop closes in 32 cycles when
-``L_pick`` + ``L_ack`` is at most 14. The planned values give 10, so 4 core cycles are
-spare. The head copy of the flow is updated at about edge 23, well before the
-filter reads it for S+16 at edge 28, so S+16 is in window.
+``L_pick`` + ``L_ack`` is at most 14. With ``L_pick`` = 7 and ``L_ack`` = 3,
+R is 25 and beat 0 of S+16 is captured at 28, so 4 core cycles are spare. The
+head copies of the flow hold S+1 from the edge that loads the ack register, so
+S+16 is in window at the filter. The single-flow run of the top testbench
+measures 2.000 core cycles per write (``single_flow_cycles_per_write``, same
+record).
 
 Throughput
 ~~~~~~~~~~
@@ -449,14 +535,16 @@ The groups split the writes by ``seq[0]``, so each group takes 8 writes per
 32 cycles. Each write costs one write and one read on each of its group's four
 data banks and on its address bank, so each bank is busy 16 of 32 cycles on
 average. A delivery read always wins its bank, and a delayed ingress word waits
-in the bank-side stage of its port.
+in its port queue. The workload run of the top testbench, all ports at line
+rate over 32 flows, delivers 16.00 writes per 32 core cycles
+(``writes_per_32_cycles``, same record).
 
 Protocol models
 ---------------
 
-The window, duplicate, claim, abort, head-broadcast and ack rules are checked
+The window, duplicate, claim, abort, head-broadcast and ack rules were checked
 in two Murphi models before their RTL, at the smallest size at which requests
-collide:
+collide (one flow, a window of 2, sequence numbers mod 8, three writes):
 
 * The message model has two senders' copies of one flow, two ports, the top,
   the acks and the broadcast. A message that a state does not expect is an
@@ -464,9 +552,42 @@ collide:
 * The slot-state model follows the claim, valid and pick pipeline cycle by
   cycle, with its tables and only the stalls and bypasses given above.
 
-Both check ownership of a slot, data, order and deadlock. Their findings, the
-decisions they forced and what each model leaves out will be recorded here
-(planned). Each counterexample becomes a case of the top testbench.
+Both check ownership of a slot, data, order and deadlock, and both pass with
+every cover hit (1,158,091 and 95,832 states). With the window check at the
+claim removed, both find DR-1, across two ports and back to back on one port.
+With the ack sent before the broadcast has landed, the message model finds a
+sender whose next write is dropped as out of window. *Protocol models* gives
+the runs and what each model leaves out.
+
+The models settled these points, and the RTL follows them:
+
+* ``d`` = 15 is in window and 16 is out of window, 2047 is out of window and
+  2048 is a duplicate. No port head copy is ever ahead of the top's head, so a
+  copy ahead of the window cannot reach the top. The top still drops one and
+  counts it as late.
+* The claim is made only when word 0 is written to bank ``(g,0)``. Of two sops
+  for one slot, one claims and the other is checked after the claim has entered
+  the tables, so it is a held duplicate. Which port wins is free.
+* Claimed, valid and the heads are read at the start of a cycle and written at
+  its end, for a claim, an eop, an abort and a pick in the same cycle.
+* The claim uses ``head + 1`` when a pick of that flow commits in the same
+  cycle. The only copy this affects is a late copy of the head write checked
+  in the cycle of its own pick, which is then counted as late, not as a held
+  duplicate.
+* There is no bypass for a free. A sop checked in the cycle that its slot is
+  freed by a bad CRC or an abort is a held duplicate, and the write waits for
+  a retry.
+* A bad eop word is still written to its bank, so the bank schedule does not
+  depend on the CRC. The old words stay in the banks and are overwritten by the
+  next claimer before valid is set.
+* Delivery reads take their banks before ingress words, so the next occupant of
+  a slot cannot overwrite a word before it is read.
+* The ack may leave once the write's reads are issued and every partition's
+  head copy holds the new head. Acked writes are delivered unless
+  ``rst_core_n`` intervenes, which the models leave out.
+
+The DR-1 counterexamples became the late-copy sweep of the ``errors`` run of the
+top testbench.
 
 Floorplan
 ---------
@@ -477,9 +598,9 @@ main sizes follow from the cell estimates and the utilization targets.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-A partition holds about 3,500 flops (the 12-entry FIFO alone is 12 x 195 bits)
-at 0.29 um\ :sup:`2` (``DFFHQNx1``) and about 15,500 other cells at about
-0.08 um\ :sup:`2`. That is about 0.12 um\ :sup:`2` per cell, or 2,280
+The plan estimated a partition at about 3,500 flops (a 12-entry FIFO alone is
+12 x 195 bits) at 0.29 um\ :sup:`2` (``DFFHQNx1``) and about 15,500 other
+cells at about 0.08 um\ :sup:`2`. That is about 0.12 um\ :sup:`2` per cell, or 2,280
 um\ :sup:`2` for 19,000 cells. At 54% the core needs 4,220 um\ :sup:`2`. The
 width is fixed at 54 um by the row of eight below, so the height is 78.2 um,
 rounded up to 292 rows of 0.27 um (78.84 um). The planned outline is about
@@ -649,8 +770,13 @@ the divider register. OCV then acts on 565 and 684 ps, giving
 
 The partition constraints therefore add 50 + 30 = 80 ps of setup and hold
 uncertainty between ``clk_core`` and ``clk_half`` (the 30 ps being the pin
-offset tolerance), so that its crossings also hold in the flat design. The
-flat timing of the first full pass checks this (planned).
+offset tolerance), so that its crossings also hold in the flat design. With
+this uncertainty the routed partition meets both directions (run
+``port-route-d14``, *Partition crossings with the inter-clock uncertainty*).
+The worst core-to-half hold slack is 36.0 ps at the fast corner, on the
+head-copy path into the filter, and the worst half-to-core setup slack is
+134.8 ps at the slow corner. Flat timing across the hierarchy has not been run
+yet, so the check that these paths are no worse flat is still open.
 
 Power
 -----
@@ -732,7 +858,8 @@ Each target above is measured as follows:
      - sustained run of the top testbench, which also gives the power activity
    * - divider phase within eight core cycles of a reset or a pulse, with no
        short phase
-     - four-state divider simulation
+     - four-state divider simulation, with the exception given in "Divider
+       load in a full reset"
 
 The utilization and channel targets are held by the floorplan check in CI, and
 the SLVT share and the IR drop by sign-off. Every figure is planned until a run

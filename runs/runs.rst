@@ -58,3 +58,23 @@ beside this file.
      - 0
      - 2,797.8 (61%)
      - port-route.rst, port-crossings.rst
+   * - top-place-r1
+     - rob_top
+     - detailed placement
+     - -1372
+     - -2,246,000
+     - 12
+     - not routed
+     - not routed
+     - 53% (signoff count)
+     - core-pipeline.rst
+   * - core-pipeline
+     - rob_top
+     - RTL and synthesis estimate
+     - met by estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 48,870 cells
+     - core-pipeline.rst
