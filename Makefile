@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: FORCE help ci model port synth-port floorplan-port scan-port pins-port pdn-port gpl-port \
+.PHONY: FORCE help ci function-top function-port model port synth-port floorplan-port scan-port pins-port pdn-port gpl-port \
         place-port abstract-port image-port check-port equiv-port early-port cts-port route-port final-port gds-port \
         views-port signoff-port \
         signoff versions clean-port
@@ -160,8 +160,18 @@ signoff: signoff-port $(SIGNOFF_TARGETS)
 
 # CONTINUOUS INTEGRATION
 # Other fragments add their checks to CI_TARGETS.
-CI_TARGETS += gpl-port check-port equiv-port early-port
+# The flow's own check-port overlaps check-floorplan-port, which has been seen to fail on bad inputs,
+# so CI runs the latter.
+CI_TARGETS += gpl-port equiv-port early-port function-top function-port
 ci: $(CI_TARGETS)
+
+# FUNCTION CHECKS
+# Testbench and mutants of each level, each run with its own report folder.
+function-top:
+	signoff run signoff/rob_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/rob_top-function
+
+function-port:
+	signoff run signoff/rob_port.toml --only lock,design,bench,mutants --out $(BUILD)/ci/rob_port-function
 
 # MODEL
 ifneq ($(wildcard model/model.mk),)
