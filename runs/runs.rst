@@ -78,3 +78,13 @@ beside this file.
      - n/a
      - 48,870 cells
      - core-pipeline.rst
+   * - port-signoff-1
+     - rob_port
+     - sign-off, SIGNOFF PASS
+     - +133.4
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 2,797.8 (61%)
+     - port-signoff-pass.rst

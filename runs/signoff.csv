@@ -1,4 +1,6 @@
 name,figure,value
+rob_port,bench_latency_cycles,12
+rob_port,bench_single_flow_cycles_per_write,2
 rob_port,bench_writes_per_32_cycles,16
 rob_port,cell_area_um2,2797.84
 rob_port,core_area_um2,4658.02
@@ -8,7 +10,7 @@ rob_port,exceptions,7
 rob_port,hold_slack_ns,0.013548
 rob_port,max_delays_ns,1
 rob_port,period_ns,1
-rob_port,power_mw,5.13227
+rob_port,power_mw,5.14059
 rob_port,setup_slack_ns,0.133382
 rob_port,synth_cells,14919
 rob_port,timed_endpoints,20413
