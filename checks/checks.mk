@@ -1,5 +1,6 @@
 .PHONY: checks check-floorplan-port check-floorplan-top check-slvt check-slvt-port check-slvt-top \
-        check-control-x check-faults
+        check-control-x check-flat-timing check-clocks check-scan-shift check-scan-shift-port \
+        check-scan-shift-top signoff-checks check-faults
 
 CHECKS_OUT := $(BUILD)/checks
 FAULTS_OUT := $(CHECKS_OUT)/faults
@@ -69,6 +70,130 @@ check-control-x: checks/control_x.sv
 	grep -q '^CONTROL X PASS' $(CHECKS_OUT)/control_x.log || status=1; \
 	exit $$status
 
+# ROUTED LEVELS
+# The partition is checked alone and then inside the top, with each partition instance linked in from its
+# routed netlist and read with its own parasitics. The top's final files come from its own flow, which the
+# sign-off target runs first. A missing file fails the check.
+CHECK_LEVELS ?= rob_port rob_top
+CHECK_CORNERS := slow fast
+CHECK_PORT_FINAL := $(BUILD)/rob_port/final.v
+CHECK_PORT_SPEF := $(BUILD)/rob_port/final.spef
+CHECK_TOP_FINAL ?= $(BUILD)/rob_top/final.v
+CHECK_TOP_SPEF ?= $(BUILD)/rob_top/final.spef
+FLAT_OUT := $(CHECKS_OUT)/flat
+CLOCKS_OUT := $(CHECKS_OUT)/clocks
+SCAN_OUT := $(CHECKS_OUT)/scan
+
+# $(1) level, $(2) mode, $(3) corner
+routed_setup = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_PORT_NETLIST=$(CHECK_PORT_FINAL) \
+	CHECK_PORT_SPEF=$(CHECK_PORT_SPEF) CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF)
+
+# FLAT TIMING
+# The partition's functional run writes the slack of its own crossings, which the top's run compares with
+# every instance. An old file is removed first, so that the top is never compared with a stale one.
+check-flat-timing: $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF)
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/*.crossings
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    for mode in func shift; do \
+	      log=$(FLAT_OUT)/$$level.$$mode.$$corner.log; \
+	      $(call routed_setup,$$level,$$mode,$$corner) CHECK_RESULT=$(FLAT_OUT)/rob_port.$$corner.crossings \
+	        CHECK_REFERENCE=$(FLAT_OUT)/rob_port.$$corner.crossings \
+	        $(call check_session,checks/flat_timing.tcl) > $$log 2>&1 || status=1; \
+	      grep -E '^(FAIL|PASS +(setup|hold|crossing)|FLAT)' $$log || status=1; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
+# CLOCK TREES
+# The functional run of each corner sorts the registers by tree, and the shift run of the same corner reads
+# that sorting, so the modes run in this order.
+check-clocks: $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF)
+	@mkdir -p $(CLOCKS_OUT)
+	@rm -f $(CLOCKS_OUT)/*/offsets_*.txt $(CLOCKS_OUT)/*/registers_*.txt
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    for mode in func shift; do \
+	      log=$(CLOCKS_OUT)/$$level.$$mode.$$corner.log; \
+	      $(call routed_setup,$$level,$$mode,$$corner) CHECK_OUT=$(CLOCKS_OUT)/$$level \
+	        $(call check_session,checks/clock_report.tcl) > $$log 2>&1 || status=1; \
+	      grep -E '^(FAIL|PASS +(skew|insertion|offset|slew)|INFO +(insertion|slew)|CLOCKS)' $$log || status=1; \
+	    done; \
+	  done; \
+	done; \
+	{ printf "%-8s %-5s %-66s %-11s %-11s %8s %8s %4s\n" level corner "capture register" capture launch \
+	    "offset" "deviation" "launch registers"; \
+	  cat $(CLOCKS_OUT)/*/offsets_*.txt 2>/dev/null || true; } > $(CHECKS_OUT)/crossing_offsets.txt; \
+	grep -h -E '^(FAIL|PASS|INFO) +(skew|insertion|offset|slew)|^CLOCKS' $(CLOCKS_OUT)/*.log \
+	  > $(CLOCKS_OUT)/summary.txt || status=1; \
+	echo "offsets at crossing registers: $(CHECKS_OUT)/crossing_offsets.txt"; \
+	exit $$status
+
+# SCAN SHIFT
+# The kit has cell models for RVT only. Copies renamed to the LVT and SLVT cells are made at run time, and
+# the physical cells that carry no logic get empty modules.
+SCAN_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SCAN_SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+$(SCAN_OUT)/cells.f: $(SCAN_CELL_MODELS)
+	@mkdir -p $(SCAN_OUT)/cells
+	@test -n "$(SCAN_CELL_MODELS)" || { echo "FAIL scan_shift: no cell models in the platform"; exit 1; }
+	@for file in $(SCAN_CELL_MODELS); do \
+	  name=$$(basename $$file); \
+	  echo $$file; \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCAN_OUT)/cells/$${name/RVT/$${vt}VT}; \
+	    echo $(SCAN_OUT)/cells/$${name/RVT/$${vt}VT}; \
+	  done; \
+	done > $@
+
+# $(1) level, $(2) netlists, $(3) more sources and options for the simulator
+define scan_shift_level
+	@status=0; \
+	$(call routed_setup,$(1),netlist,slow) CHECK_CHAINS=$(SCAN_OUT)/$(1).chains \
+	  $(call check_session,checks/scan_chains.tcl) > $(SCAN_OUT)/$(1).chains.log 2>&1 || status=1; \
+	grep -E '^(FAIL|PASS|CHAINS)' $(SCAN_OUT)/$(1).chains.log || status=1; \
+	exit $$status
+	@{ grep -ohE '^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+' $(2) || true; } | sort -u | \
+	  awk '{ print "module " $$1 " (); endmodule" }' > $(SCAN_OUT)/$(1).physical.v
+	@{ cat $(SCAN_OUT)/cells.f; echo $(SCAN_OUT)/$(1).physical.v; echo checks/scan_shift.sv; \
+	  for file in $(2); do echo $$file; done; } > $(SCAN_OUT)/$(1).f
+	@status=0; \
+	$(call scan_shift_sim,$(3) -f $(SCAN_OUT)/$(1).f -f $(SCAN_OUT)/$(1).chains) > $(SCAN_OUT)/$(1).log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|SCAN SHIFT|ERROR)' $(SCAN_OUT)/$(1).log || status=1; \
+	grep -q '^SCAN SHIFT PASS' $(SCAN_OUT)/$(1).log || status=1; \
+	exit $$status
+endef
+
+check-scan-shift-port: $(CHECK_PORT_FINAL) $(SCAN_OUT)/cells.f checks/scan_shift.sv
+	$(call scan_shift_level,rob_port,$(CHECK_PORT_FINAL),)
+
+check-scan-shift-top: $(CHECK_PORT_FINAL) $(SCAN_OUT)/cells.f checks/scan_shift.sv
+	$(call scan_shift_level,rob_top,$(CHECK_PORT_FINAL) $(CHECK_TOP_FINAL),+define+SCAN_TOP $(SCAN_SRAM_MODELS))
+
+check-scan-shift: $(addprefix check-scan-shift-,$(patsubst rob_%,%,$(CHECK_LEVELS)))
+
+# SIGN-OFF CHECKS
+# The checks that sign-off does not make. Each runs to its end even when one before it has failed, and the
+# target fails if any of them did.
+SIGNOFF_CHECKS := check-flat-timing check-clocks check-scan-shift check-floorplan-top check-slvt-top \
+	check-control-x clock-sim
+
+signoff-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: all passed"
+
+SIGNOFF_TARGETS += signoff-checks
+
 checks: check-floorplan-port check-floorplan-top check-slvt check-control-x
 
 CI_TARGETS += check-floorplan-port check-slvt-port check-control-x
@@ -90,8 +215,18 @@ FAULT_PORT_SETTINGS = CHECK_SETTINGS=tests/faults/port_settings.tcl $(call floor
 FAULT_TOP_LAYOUT = $(call floorplan_check,rob_top,$(FAULTS_OUT)/rob_top.def,keepouts pins macros)
 FAULT_TOP_SETTINGS = CHECK_SETTINGS=tests/faults/top_settings.tcl $(call floorplan_check,rob_top,$(CHECK_TOP_START_DEF),utilization layers)
 
+FAULT_FLAT = $(call routed_setup,rob_port,func,fast) CHECK_SDC=$(FAULTS_OUT)/late_half.sdc \
+	$(call check_session,checks/flat_timing.tcl)
+FAULT_SPEF = $(call routed_setup,rob_port,func,slow) CHECK_PORT_SPEF=$(FAULTS_OUT)/truncated.spef \
+	$(call check_session,checks/flat_timing.tcl)
+FAULT_CLOCKS = $(call routed_setup,rob_port,func,slow) CHECK_SDC=$(FAULTS_OUT)/late_half.sdc \
+	CHECK_OUT=$(FAULTS_OUT)/clocks $(call check_session,checks/clock_report.tcl)
+FAULT_SCAN = { $(call routed_setup,rob_port,netlist,slow) CHECK_PORT_NETLIST=$(FAULTS_OUT)/scan_enable.v \
+	CHECK_CHAINS=$(FAULTS_OUT)/scan_enable.chains $(call check_session,checks/scan_chains.tcl) && \
+	$(call scan_shift_sim,-f $(FAULTS_OUT)/scan_enable.f -f $(FAULTS_OUT)/scan_enable.chains); }
+
 check-faults: $(CHECK_PORT_DEF) $(CHECK_PORT_START_DEF) $(CHECK_TOP_DEF) $(CHECK_TOP_START_DEF) \
-        $(CHECK_PORT_NETLIST) checks/control_x.sv
+        $(CHECK_PORT_NETLIST) checks/control_x.sv $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF) $(SCAN_OUT)/cells.f
 	@mkdir -p $(FAULTS_OUT)
 	@FAULT_IN=$(CHECK_PORT_DEF) FAULT_OUT=$(FAULTS_OUT)/rob_port.def \
 	  openroad -no_init -exit tests/faults/floorplan_port.tcl > $(FAULTS_OUT)/rob_port.make.log 2>&1
@@ -111,3 +246,9 @@ check-faults: $(CHECK_PORT_DEF) $(CHECK_PORT_START_DEF) $(CHECK_TOP_DEF) $(CHECK
 	@patch -s -p1 -d $(FAULT_CONTROL_X) < tests/faults/control_x_ack_reset.patch
 	@$(call control_x_list,$(FAULT_CONTROL_X),$(FAULT_CONTROL_X)/files.f)
 	$(call expect_failure,$(call control_x_sim,-f $(FAULT_CONTROL_X)/files.f),$(FAULTS_OUT)/control_x.log,ack_valid without reset,control_x)
+	@tests/faults/routed_inputs.sh $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF) constraints/rob_port.func.sdc $(FAULTS_OUT)
+	$(call expect_failure,$(FAULT_FLAT),$(FAULTS_OUT)/flat_late_half.log,flat timing with clk_half late,hold crossing)
+	$(call expect_failure,$(FAULT_SPEF),$(FAULTS_OUT)/flat_truncated.log,flat timing with cut SPEF,parasitics)
+	$(call expect_failure,$(FAULT_CLOCKS),$(FAULTS_OUT)/clocks_late_half.log,clocks with clk_half late,offset slew)
+	@{ cat $(SCAN_OUT)/cells.f; echo checks/scan_shift.sv; echo $(FAULTS_OUT)/scan_enable.v; } > $(FAULTS_OUT)/scan_enable.f
+	$(call expect_failure,$(FAULT_SCAN),$(FAULTS_OUT)/scan_enable.log,scan flop held in capture,scan_shift)
