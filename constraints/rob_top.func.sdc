@@ -88,18 +88,26 @@ set_output_delay {*}$quarter -min 0 $ahb_outputs
 set_input_delay {*}$quarter -max 1800 [get_ports rst_quarter_n]
 set_input_delay {*}$quarter -min 0 [get_ports rst_quarter_n]
 
-# SYNC AND TEST INPUTS (clk_core)
+# SYNC INPUT (clk_core)
 # The sync generator shares the PLL and has no budget of its own, so div_sync gets the budget of dlv_ready.
 set_input_delay {*}$core -max 550 [get_ports div_sync]
 set_input_delay {*}$core -min 0 [get_ports div_sync]
 
+# SCAN PORTS
 # The scan ports are static in functional operation and change only while the clocks are stopped. They are
-# timed on clk_core with nearly the whole core period, so that the enable tree is bounded and buffered.
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 50 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 50 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# timed with nearly a whole period only so that their nets are bounded and buffered. Each chain starts on top
+# flops, so scan_in is referred to clk_core.
+set_input_delay {*}$core -max 50 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+
+# scan_en and the chain ends are referred to clk_half, as in the partition's own constraints: clk_half clocks
+# most scan flops of the chip and the last stage of every chain. Referred to clk_core, the enable had one core
+# period less the partition's internal enable tree (510 ps at SS) to cross 560 um from the west pin to port 7,
+# and missed by 200 ps after repair.
+set_input_delay {*}$half -max 50 [get_ports scan_en]
+set_input_delay {*}$half -min 0 [get_ports scan_en]
+set_output_delay {*}$half -max 50 [get_ports scan_out*]
+set_output_delay {*}$half -min 0 [get_ports scan_out*]
 
 # RESETS
 # rst_core_n and rst_half_n assert asynchronously and are released through two-flop synchronizers at each level.
@@ -109,7 +117,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_half_n}]
 
 # The clock unit detects a full reset by synchronizing the AND of all three raw resets on clk_core. The path
 # from rst_quarter_n into that synchronizer gets one core period after its input delay of 1800 ps, and its
-# other paths stay timed on clk_quarter.
+# other paths stay timed on clk_quarter. Once the tree is built, the input delay counts from the clk_quarter
+# registers, so the bound adds their insertion of 714 ps at SS.
+set quarter_insertion [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 714 : 0}]
 set full_reset_sync [get_pins -hierarchical *u_full_reset_sync*/D]
-set_max_delay 2800 -ignore_clock_latency -from [get_ports rst_quarter_n] -to $full_reset_sync
+set_max_delay [expr {2800 + $quarter_insertion}] -ignore_clock_latency -from [get_ports rst_quarter_n] -to $full_reset_sync
 set_false_path -hold -from [get_ports rst_quarter_n] -to $full_reset_sync

@@ -1,5 +1,5 @@
-.PHONY: synth-top estimate-top floorplan-top macros-top pins-top power-top place-top image-top early-top \
-        early-top-netlist top clean-top
+.PHONY: synth-top estimate-top floorplan-top scan-top macros-top pins-top power-top place-top cts-top route-top \
+        final-top gds-top signoff-top image-top early-top early-top-netlist top clean-top
 
 # TOP SOURCES
 TOP_OUT := $(BUILD)/rob_top
@@ -44,19 +44,65 @@ $(TOP_OUT)/$(1).odb: $(TOP_OUT)/$(1).hash
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP_NETLIST) $(TOP_PORT_ESTIMATE),$(TOP_PORT_VIEWS)))
-$(eval $(call top_stage,macros,$(TOP_OUT)/floorplan.odb))
+$(eval $(call top_stage,scan,$(TOP_OUT)/floorplan.odb))
+$(eval $(call top_stage,macros,$(TOP_OUT)/scan.odb))
 $(eval $(call top_stage,pins,$(TOP_OUT)/macros.odb))
 $(eval $(call top_stage,power,$(TOP_OUT)/pins.odb))
-$(eval $(call top_stage,place,$(TOP_OUT)/power.odb))
+$(eval $(call top_stage,place,$(TOP_OUT)/power.odb,$(TOP_FLOW)/stitch.tcl))
+
+# The stages from the clock tree on load both corners, the clock procedures and the router's own settings.
+TOP_LATE_SETUP := $(TOP_FLOW)/clocks.tcl $(PNR_SETTINGS)
+$(eval $(call top_stage,cts,$(TOP_OUT)/place.odb,$(TOP_LATE_SETUP)))
+$(eval $(call top_stage,route,$(TOP_OUT)/cts.odb,$(TOP_LATE_SETUP)))
+$(eval $(call top_stage,final,$(TOP_OUT)/route.odb,$(TOP_LATE_SETUP)))
 
 synth-top: $(TOP_NETLIST)
 estimate-top: $(TOP_OUT)/estimate/rob_port.lef
 floorplan-top: $(TOP_OUT)/floorplan.odb
+scan-top: $(TOP_OUT)/scan.odb
 macros-top: $(TOP_OUT)/macros.odb
 pins-top: $(TOP_OUT)/pins.odb
 power-top: $(TOP_OUT)/power.odb
 place-top: $(TOP_OUT)/place.odb
+cts-top: $(TOP_OUT)/cts.odb
+route-top: $(TOP_OUT)/route.odb
+final-top: $(TOP_OUT)/final.odb $(TOP_OUT)/final.spef
 top: place-top image-top
+
+# EXTRACTION AND FINAL TIMING
+$(TOP_OUT)/report.hash: $(TOP_OUT)/final.odb FORCE
+	$(call hash_stamp,$@,$(TOP_OUT)/final.odb $(TOP_FLOW)/report.tcl $(TOP_SETUP) $(TOP_LATE_SETUP),)
+
+$(TOP_OUT)/final.spef: $(TOP_OUT)/report.hash
+	$(call pnr,$(TOP_FLOW)/report.tcl,$(TOP_OUT)/logs/report.log)
+	@grep -E '^(clocks:|worst slack|tns)' $(TOP_OUT)/logs/report.log
+
+# GDS
+# The partitions come from their routed GDS. The SRAMs have no drawn layout in the platform and stay empty black
+# boxes. The partition's paths are spelled out, since its own variables are set after this file is read.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_PORT_OUT := $(BUILD)/rob_port
+TOP_GDS_OPTIONS := -rd tech_file=$(TOP_PLATFORM)/KLayout/asap7.lyt \
+    -rd lef_files="$(addprefix $(TOP_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef) $(abspath $(TOP_PORT_OUT)/abstract/rob_port.lef)" \
+    -rd gds_files="$(addprefix $(TOP_PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds) $(abspath $(TOP_PORT_OUT)/final.gds)" \
+    -rd black_box_cells="fakeram_256x128 fakeram_256x64"
+
+$(TOP_OUT)/gds.hash: $(TOP_OUT)/final.odb $(TOP_PORT_OUT)/final.gds FORCE
+	$(call hash_stamp,$@,$(TOP_OUT)/final.def $(TOP_PORT_OUT)/final.gds $(TOP_FLOW)/gds.py,$(TOP_GDS_OPTIONS))
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/gds.hash
+	klayout -zz -r $(TOP_FLOW)/gds.py $(TOP_GDS_OPTIONS) -rd def_file=$(TOP_OUT)/final.def -rd out_file=$@ \
+	    > $(TOP_OUT)/logs/gds.log 2>&1
+	@grep '^gds:' $(TOP_OUT)/logs/gds.log
+
+gds-top: $(TOP_OUT)/final.gds
+
+# SIGN-OFF
+# The top reads the partition's routed GDS and its views, so both levels are built first.
+signoff-top: $(TOP_NETLIST) $(TOP_OUT)/final.def $(TOP_OUT)/final.gds $(TOP_OUT)/final.spef views-port
+	signoff run signoff/rob_top.toml
+
+SIGNOFF_TARGETS += signoff-top
 
 # PICTURE
 $(TOP_OUT)/placed.png: $(TOP_OUT)/place.odb $(TOP_FLOW)/image.tcl

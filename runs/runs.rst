@@ -88,3 +88,83 @@ beside this file.
      - 0
      - 2,797.8 (61%)
      - port-signoff-pass.rst
+   * - top-cts-1
+     - rob_top
+     - clock tree and repair
+     - -222.6
+     - -194,600
+     - 1.2
+     - not routed
+     - not routed
+     - 61,490 (54%)
+     - top-cts.rst
+   * - top-cts-2
+     - rob_top
+     - clock tree and repair
+     - -206.3
+     - -188,700
+     - 13.1
+     - not routed
+     - not routed
+     - 61,456 (54%)
+     - top-cts.rst
+   * - top-groute-1
+     - rob_top
+     - global route, failed
+     - -206.3
+     - -188,700
+     - 13.1
+     - 163,460
+     - not routed
+     - 61,456 (54%)
+     - top-groute.rst
+   * - top-groute-2
+     - rob_top
+     - global route, failed
+     - -193.8
+     - -94,625
+     - 6.8
+     - 78,668
+     - not routed
+     - 61,643 (54%)
+     - top-groute.rst
+   * - top-groute-3
+     - rob_top
+     - global route, failed
+     - 3.6
+     - 0
+     - 2.1
+     - 35,045
+     - not routed
+     - 61,785 (54%)
+     - top-groute.rst
+   * - top-groute-4
+     - rob_top
+     - global route, failed
+     - 2.8
+     - 0
+     - 16.8
+     - 24,002
+     - not routed
+     - 61,733 (54%)
+     - top-groute.rst
+   * - top-groute-5
+     - rob_top
+     - global route, failed
+     - -63.9
+     - -569
+     - 15.7
+     - 20,479
+     - not routed
+     - 61,656 (54%)
+     - top-groute.rst
+   * - top-route-6
+     - rob_top
+     - routed, filled, extracted, GDS
+     - 32.9
+     - 0
+     - 11.0
+     - 566
+     - 0
+     - 62,397 (55%)
+     - top-route.rst

@@ -1,6 +1,6 @@
 source flow/rob_top/settings.tcl
 read_views
-read_db $build/floorplan.odb
+read_db $build/scan.odb
 read_timing
 
 set block [ord::get_db_block]
@@ -58,6 +58,7 @@ puts [format "macros: SRAM band %.1f um wide at y %.2f um" $band_width $band_y]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
+
 
 # ROWS AND TAPS
 # Rows are cut around every macro. Row pieces in the partition channels are too short for a tap and are

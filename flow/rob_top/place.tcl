@@ -1,4 +1,5 @@
 source flow/rob_top/settings.tcl
+source flow/rob_top/stitch.tcl
 read_views
 read_db $build/power.odb
 read_timing
@@ -6,11 +7,19 @@ read_timing
 # WIRE MODEL
 # Signals use M2 to M7, clocks M4 to M7. Clock wires are estimated on M5, whose resistance is far below the
 # platform's average clock wire.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -skip_io
+# FIRST PLACEMENT
+# Placement also spreads cells where routes crowd, because every east-west route of the crossbar crosses the
+# centre of the SRAM band.
+global_placement -timing_driven -routability_driven -density $place_density -skip_io
+
+# SCAN CHAINS
+stitch_top_chains $scan_chain_count $scan_band_rows
+
+# PLACEMENT WITH THE CHAINS
+global_placement -incremental -timing_driven -routability_driven -density $place_density -skip_io
 estimate_parasitics -placement
 puts "global placement:"
 report_worst_slack -max

@@ -10,24 +10,30 @@ set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set sram_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
 set lib_dir $platform/lib/NLDM
-set slow_libs {}
-foreach vt {RVT LVT} {
-    lappend slow_libs \
-        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+proc cell_libs {corner} {
+    set libs {}
+    foreach vt {RVT LVT} {
+        lappend libs \
+            $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $libs
 }
-lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+set sram_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
+set slow_libs [concat [cell_libs SS] $sram_libs]
 
 # The partition is read by its abstract once it exists, else by the stand-in built from its RTL ports.
 if {[file exists $port_abstract/rob_port.lef]} {
     set port_lef $port_abstract/rob_port.lef
     set port_slow_lib $port_abstract/rob_port_slow.lib
+    set port_fast_lib $port_abstract/rob_port_fast.lib
 } else {
     set port_lef $port_estimate/rob_port.lef
     set port_slow_lib $port_estimate/rob_port.lib
+    set port_fast_lib $port_estimate/rob_port.lib
 }
 
 # The x1p and xp cells (hold buffers among them) are barred as in synthesis, and so is DFFHQx4, which has no
@@ -43,6 +49,28 @@ proc read_timing {} {
     source $::platform/setRC.tcl
 }
 
+# From the clock tree on, both corners are loaded, so that repairs see setup at SS and hold at both. The SRAMs
+# have a typical view only, which serves both corners under the SDC's doubled derate.
+proc read_corner_views {database} {
+    foreach lef [concat [list $::tech_lef] $::cell_lefs $::sram_lefs [list $::port_lef]] { read_lef $lef }
+    define_corners slow fast
+    foreach {corner lib_corner port_lib} [list slow SS $::port_slow_lib fast FF $::port_fast_lib] {
+        foreach lib [concat [cell_libs $lib_corner] $::sram_libs [list $port_lib]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    read_timing
+    set_wire_rc -clock -layer $::clock_wire_layer
+
+    # The router's own settings come last, since its extraction rules replace the wire values above.
+    if {[info exists ::env(LAYOUT_SETTINGS)]} {
+        source $::env(LAYOUT_SETTINGS)
+    }
+}
+
 # FLOORPLAN
 set site asap7sc7p5t
 set row_height 0.270
@@ -51,7 +79,7 @@ set utilization 0.52
 set core_margin 1.08
 set south_strip_rows 8
 set port_channel 10.0              ;# at most 12 um between partitions
-set port_to_band 8.64              ;# first crossbar stage and the clock unit
+set port_to_band 40.50             ;# crossbar stages, the clock unit, and east-west routes on every layer
 set band_north_margin 2.16
 set bank_height 84.0
 
@@ -64,7 +92,7 @@ set band_order {
     *u_bank_g1w0* MY  *u_bank_g1w1* R0  *u_bank_g1w2* MY  *u_bank_g1w3* R0
 }
 set pair_channel 16.2              ;# bank-side registers of two banks, rows of at least 14 um
-set centre_channel 24.192          ;# head scan, delivery and acks
+set centre_channel 48.384          ;# head scan, delivery and acks, and the routes between them and the north pins
 set back_gap 2.16                  ;# between the blank edges of neighbouring pairs
 set macro_halo 1.08
 
@@ -85,4 +113,52 @@ set m7_width 0.544
 set m7_pitch 8.64
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.45
+
+# SCAN
+# Each plain flop is replaced by the scan flop of the same drive and Vt. Chains are cut by location into one
+# chain per partition, and the lockup latch follows any flop whose tree differs from the next one's.
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_count 8
+set scan_band_rows 4
+set lockup_cell DLLx1_ASAP7_75t_R
+
+# WIRES
+# M7 is the only top layer over the partitions.
+set min_routing_layer M2
+set max_routing_layer M7
+set signal_layers $min_routing_layer-$max_routing_layer
+set clock_layers M4-M7
+set clock_wire_layer M5
+
+# CLOCK TREE
+# Targets at SS from the clk_core pin: 595 ps at clk_core registers and 714 ps at divided-clock registers. A
+# partition pin gets the target less the partition's own mean latency at SS, read from its routed run.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 40
+set branch_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set balance_buffers {BUFx2_ASAP7_75t_R 27.0 BUFx4f_ASAP7_75t_L 12.0}   ;# cell and its step at SS in ps
+set balance_buffer_limit 24
+set core_insertion 595.0
+set divided_insertion 714.0
+set port_core_latency 133.8
+set port_half_latency 130.7
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 20
+
+# GLOBAL ROUTE
+# M2 keeps a quarter of its tracks for pin access. Above it the reserve is smaller, because the east-west
+# routes of the crossbar must cross the SRAM band's centre on M4 and M6.
+set routing_adjustments {M2 0.25 M3-M7 0.15}
+
+# EXTRACTION
+# The technology LEF gives the cuts no resistance. Extraction takes the platform's values (ohms per cut).
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
+
+# FILL
+set tap_cell TAPCELL_ASAP7_75t_R
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,14 @@
+source flow/rob_top/settings.tcl
+set ::clock_tree_built 1
+read_corner_views $build/route.odb
+
+# FILLERS
+# Fillers carry rails alone. Decap cells are left out because, placed after routing, they can break spacing to
+# the wires.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/final.v
+write_db $build/final.odb
+write_def $build/final.def
