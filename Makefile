@@ -127,7 +127,11 @@ $(PORT_ABSTRACT)/rob_port.lef $(PORT_ABSTRACT)/rob_port_slow.lib &: $(PORT_ABSTR
 $(PORT_ABSTRACT)/rob_port_fast.lib: $(PORT_ABSTRACT)/abstract.hash $(PORT_VIEW_SDC)
 	VIEW_CORNER=fast $(call pnr,$(PORT_FLOW)/abstract.tcl,$(PORT_OUT)/logs/abstract_fast.log)
 
-views-port: $(PORT_ABSTRACT)/rob_port.lef $(PORT_ABSTRACT)/rob_port_slow.lib $(PORT_ABSTRACT)/rob_port_fast.lib
+$(PORT_ABSTRACT)/rob_port_typical.lib: $(PORT_ABSTRACT)/abstract.hash $(PORT_VIEW_SDC)
+	VIEW_CORNER=typical $(call pnr,$(PORT_FLOW)/abstract.tcl,$(PORT_OUT)/logs/abstract_typical.log)
+
+views-port: $(PORT_ABSTRACT)/rob_port.lef $(PORT_ABSTRACT)/rob_port_slow.lib $(PORT_ABSTRACT)/rob_port_fast.lib \
+            $(PORT_ABSTRACT)/rob_port_typical.lib
 abstract-port: views-port
 
 # PICTURE

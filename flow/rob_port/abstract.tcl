@@ -3,7 +3,7 @@ source flow/rob_port/config.tcl
 # One corner a session, because with both loaded the fast view takes the slow clock-to-output. The SDC has
 # no driving cell, which would otherwise be counted into every arc of the view.
 set corner $::env(VIEW_CORNER)
-set lib_corner [dict get {slow SS fast FF} $corner]
+set lib_corner [dict get {slow SS typical TT fast FF} $corner]
 set views $out/abstract
 
 read_lef $tech_lef
