@@ -149,11 +149,22 @@ first logic run failed three checks, which the configuration now settles:
      - 0.031
    * - hold, func FF and SS (ns)
      - 0.017, 0.049
-   * - slew, capacitance, fanout at func SS
-     - no violation
+   * - hold, shift SS, TT and FF (ns)
+     - -0.064, -0.051, -0.046
+   * - electrical
+     - 600 ports without a port buffer
+   * - parasitics, corners
+     - pass
+
+Shift-mode hold fails on one endpoint (``u_ahb.counter_clear_toggle`` to
+``u_core.u_status.toggle_sampled``). In shift the divided trees take
+``scan_clk`` past the dividers, so their registers are clocked up to 170 ps
+before the ``clk_core`` registers, and the flow repairs hold in func only. The
+top also lacks the port buffers that the partition places on every switching
+port. Both stand in ``signoff/pending``.
 
 The partitions' typical view, which the top's configuration names, did not
 exist. The layout and timing checks ran on one written for this run from the
 routed partition with the TT libraries; the partition's flow does not make it
-yet. Not run: the sign-off decks, the bench-based checks, the shift mode's
-verdict, and flat timing across the hierarchy.
+yet. Not run: the sign-off decks, the bench-based checks, and flat timing
+across the hierarchy.
