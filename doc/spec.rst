@@ -712,6 +712,26 @@ Pins
 The AHB registers sit on the west side. Partitions route on M1 to M6 and the
 top on M1 to M7, with M7 as the only top layer over the partitions.
 
+Floorplan as built
+~~~~~~~~~~~~~~~~~~
+
+The plan above did not route. With an 8.64 um channel between the partitions
+and the SRAM band, global routing of the first top left 163,460 tracks of
+overflow (run ``top-groute-1``, *Top routing capacity*). Every port sends
+words to both bank groups and the delivery reads all eight banks, so a few
+thousand nets cross the centre of the die from east to west. Over the
+partitions the top has only M7, which runs north to south, and over the SRAMs
+only M6, so that cut offers about 2,700 tracks for 4,719 nets.
+
+We therefore widened the channel between the partitions and the band to
+40.5 um and the centre channel between the address banks to 48.4 um, at the
+same 52% utilization. The die is 523.2 x 220.3 um, which is 2.4:1 and not the
+specification's "about 3:1". The partitions keep their row on the south edge
+with 10.37 um channels. The partition grew to 54 x 89.1 um at FIFO depth 14.
+The aspect ratio is listed as an open item, because a die of 3:1 at this
+utilization cannot carry the crossbar's east to west traffic with the
+partitions as routing obstacles.
+
 Clock structure
 ---------------
 
@@ -862,5 +882,18 @@ Each target above is measured as follows:
        load in a full reset"
 
 The utilization and channel targets are held by the floorplan check in CI, and
-the SLVT share and the IR drop by sign-off. Every figure is planned until a run
+the SLVT share by our own SLVT check and the IR drop by sign-off. Every figure is planned until a run
 has measured it, and the run records name the run that made each figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6297e9c``. The first full pass of both levels
+(runs ``port-signoff-1`` and ``top-route-6``) called for one round of RTL
+change, the pipelining of the top datapath for the SRAM band (*Top datapath
+pipelined for the SRAM band*). Its remaining misses are in the flow and the
+constraints, and the testbench meets the coverage bars on this RTL (99.7% of
+lines and 98.7% of branches, *Top testbench against mutants and coverage*).
+From here on an RTL change needs a reason from a run report, a review or a
+failing test, and the change names it.
+

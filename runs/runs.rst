@@ -168,3 +168,13 @@ beside this file.
      - 0
      - 62,397 (55%)
      - top-route.rst
+   * - top-checks-1
+     - flat
+     - own checks on the routed levels
+     - +35.6
+     - 0
+     - -67.3 (shift)
+     - n/a
+     - n/a
+     - n/a
+     - top-checks.rst
