@@ -166,7 +166,7 @@ signoff: signoff-port $(SIGNOFF_TARGETS)
 # Other fragments add their checks to CI_TARGETS.
 # The flow's own check-port overlaps check-floorplan-port, which has been seen to fail on bad inputs,
 # so CI runs the latter.
-CI_TARGETS += gpl-port equiv-port early-port function-top function-port
+CI_TARGETS += gpl-port equiv-port early-port early-top-netlist function-top function-port
 ci: $(CI_TARGETS)
 
 # FUNCTION CHECKS

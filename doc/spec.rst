@@ -893,7 +893,8 @@ The RTL is frozen at commit ``6297e9c``. The first full pass of both levels
 change, the pipelining of the top datapath for the SRAM band (*Top datapath
 pipelined for the SRAM band*). Its remaining misses are in the flow and the
 constraints, and the testbench meets the coverage bars on this RTL (99.7% of
-lines and 98.7% of branches, *Top testbench against mutants and coverage*).
+lines and 98.9% of branches, with 27 of 30 and 20 of 20 mutants caught,
+*Coverage and mutants at RTL freeze*).
 From here on an RTL change needs a reason from a run report, a review or a
 failing test, and the change names it.
 

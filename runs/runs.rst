@@ -178,3 +178,13 @@ beside this file.
      - n/a
      - n/a
      - top-checks.rst
+   * - rtl-freeze-coverage
+     - rob_top
+     - coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rtl-freeze-coverage.rst
