@@ -170,12 +170,12 @@ CI_TARGETS += gpl-port equiv-port early-port early-top-netlist function-top func
 ci: $(CI_TARGETS)
 
 # FUNCTION CHECKS
-# Testbench and mutants of each level, each run with its own report folder.
+# Testbench, mutants and (from RTL freeze on) coverage of each level, each run with its own report folder.
 function-top:
-	signoff run signoff/rob_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/rob_top-function
+	signoff run signoff/rob_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/rob_top-function
 
 function-port:
-	signoff run signoff/rob_port.toml --only lock,design,bench,mutants --out $(BUILD)/ci/rob_port-function
+	signoff run signoff/rob_port.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/rob_port-function
 
 # MODEL
 ifneq ($(wildcard model/model.mk),)
