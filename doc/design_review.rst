@@ -125,7 +125,10 @@ First review
        (latency at the divider clock pins, ``clk_core`` skew, min-delay paths
        from the divider registers, which reach clock pins only), and flat
        timing.
-     - open, the top's clock tree is not built yet
+     - passes: on the routed top the dividers sit at 211.8 ps on their early
+       branch, the ``clk_core`` registers at 585.0 ps with 29.9 ps of skew,
+       and the scan chains put a lockup latch after them (run
+       ``top-checks-1``, *Own checks on the first routed top*)
    * - DR-8
      - The partition signs off its crossings with an ideal 119 ps offset at its
        pin and OCV on its 150 ps trees only. Flat, OCV acts on about 565 and
@@ -141,7 +144,10 @@ First review
        ``port-route-d14``, *Partition crossings with the inter-clock
        uncertainty*). Flat timing at SS and FF with each instance's
        parasitics.
-     - partition passes, flat timing open
+     - partition passes. Flat (run ``top-checks-1``) the two directions of
+       this finding are better than in the partition's own run, but at FF
+       two other crossings lose up to 7.5 ps against it, because the
+       partition's constraints keep the 119 ps offset at FF. Open.
    * - DR-9
      - The broadcast can write the head copy on the core edge that coincides
        with a ``clk_half`` edge. A multicycle hold exception on that path would
