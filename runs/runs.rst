@@ -188,3 +188,13 @@ beside this file.
      - n/a
      - n/a
      - rtl-freeze-coverage.rst
+   * - top-route-7
+     - rob_top
+     - detailed route, failed
+     - -3.8
+     - -7
+     - 18.5
+     - 531
+     - 4
+     - 62,341 (55%)
+     - top-fix.rst
