@@ -29,3 +29,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline, from the frozen RTL: the partition at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4900.0

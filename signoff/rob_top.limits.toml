@@ -86,3 +86,15 @@ max = 13.0
 [[goal]]
 figure = "bench_single_flow_cycles_per_write"
 max = 2.0
+
+# Outline, from the frozen RTL: the top at 52% starting utilization
+# (top cells, SRAMs and partition outlines over the core), about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 117000.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.7
+max = 3.3
