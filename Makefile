@@ -13,7 +13,7 @@ BUILD := build
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include flow/rob_top.mk
--include checks/checks.mk
+-include checks/checks.mk $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
 help:
 	@echo "targets: synth-port floorplan-port place-port cts-port route-port final-port gds-port views-port image-port"
