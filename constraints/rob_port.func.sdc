@@ -2,10 +2,21 @@
 create_clock -name clk_core -period 1000 [get_ports clk_core]
 create_clock -name clk_half -period 2000 [get_ports clk_half]
 
-# clk_half reaches its pin 119 ps after clk_core, the planned offset of the two insertion delays. It is given
-# as source latency, not as a shifted waveform, so that the timer pairs the edges as in the flat design
-# (1119 ps from clk_core to clk_half, 881 ps back, and a true hold check at the shared edge).
-set_clock_latency -source 119 [get_clocks clk_half]
+# clk_half reaches its pin after clk_core by the difference of the top's two insertion delays, 119 ps at SS,
+# which shrinks with the cell delays at the faster corners. It is given as source latency, not as a shifted
+# waveform, so that the timer pairs the edges as in the flat design (1119 ps from clk_core to clk_half at SS,
+# 881 ps back, and a true hold check at the shared edge). A session of one corner takes that corner's offset.
+# With both corners loaded, as in the layout flow, the offset spans the range of all three.
+set half_pin_offset {SS 119 TT 90 FF 65}
+if {[info exists ::SIGNOFF_CORNER]} {
+    set ::timing_corner $::SIGNOFF_CORNER
+}
+if {[info exists ::timing_corner]} {
+    set_clock_latency -source [dict get $half_pin_offset $::timing_corner] [get_clocks clk_half]
+} else {
+    set_clock_latency -source -early [dict get $half_pin_offset FF] [get_clocks clk_half]
+    set_clock_latency -source -late [dict get $half_pin_offset SS] [get_clocks clk_half]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -80,8 +91,9 @@ set_input_delay {*}$core -min 0 $broadcast_inputs
 # SCAN PORTS
 # scan_en is static in functional operation, and is timed only so that its tree is bounded and buffered.
 # It is referred to clk_half, which clocks most of its flops, so the flops on clk_core see it as a
-# slow-to-fast level with the offset in its favour for hold.
-set_input_delay {*}$half -max 400 [get_ports scan_en]
+# slow-to-fast level with the offset in its favour for hold. The top drives it from the west pin across the
+# die, so the far partition sees it up to about 520 ps after its mean clk_half arrival at SS.
+set_input_delay {*}$half -max 600 [get_ports scan_en]
 set_input_delay {*}$half -min 0 [get_ports scan_en]
 
 # Chain 0 holds the clk_core flops and chain 1 the clk_half flops. Their ends keep a budget on that clock,

@@ -4,6 +4,7 @@ source flow/rob_port/config.tcl
 # no driving cell, which would otherwise be counted into every arc of the view.
 set corner $::env(VIEW_CORNER)
 set lib_corner [dict get {slow SS typical TT fast FF} $corner]
+set ::timing_corner $lib_corner
 set views $out/abstract
 
 read_lef $tech_lef

@@ -22,9 +22,9 @@ proc corner_libs {corner} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # FLOORPLAN
-# The width is fixed by the row of eight partitions along the south edge of the top. The height follows
-# from the scan-inserted cell area at the starting utilization.
-set die_width 54.0
+# The width is set by the top's row of eight partitions at a pitch of 73.44 um with 5.4 um channels, which
+# fills a die of about 3:1. The height follows from the scan-inserted cell area at the starting utilization.
+set die_width 68.04
 set core_margin 0.54
 set utilization 0.54
 set site asap7sc7p5t
@@ -43,7 +43,7 @@ set scan_chains {
 set scan_band_rows 4
 
 # PINS
-# All pins are on M5, one track in three, so the 317 north pins fit in 46 um of the 54 um edge.
+# All pins are on M5, one track in three, so the 317 north pins take 46 um of the 68 um edge.
 set pin_layer M5
 set pin_track_step 3
 set pin_corner_keepout 3.0
@@ -68,13 +68,14 @@ set placement_density 0.62
 # CLOCK TREE
 # The partition's own trees have 150 ps of insertion and 50 ps of skew in the budget, and the skew bound
 # keeps 10 ps of that for routing. The buffers are LVT because clk_half, with 3,340 sinks, took 190 ps on
-# RVT ones. clk_half reaches its pin 119 ps after clk_core, as the SDC's source latency gives it.
+# RVT ones. With both corners loaded the SDC gives clk_half a source latency of 65 to 119 ps, which the tree
+# balance reads as its midpoint.
 set clock_layer M5
 set clock_routing_layers M4-M6
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 40
-set clock_pin_offset 119
+set clock_pin_offset 92
 set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_buffer_limit 8
 
