@@ -211,9 +211,9 @@ endef
 
 FAULT_CONTROL_X := $(FAULTS_OUT)/control_x
 FAULT_PORT_LAYOUT = $(call floorplan_check,rob_port,$(FAULTS_OUT)/rob_port.def,$(LAYOUT_ITEMS))
-FAULT_PORT_SETTINGS = CHECK_SETTINGS=tests/faults/port_settings.tcl $(call floorplan_check,rob_port,$(CHECK_PORT_START_DEF),utilization layers)
+FAULT_PORT_SETTINGS = CHECK_SETTINGS=tests/cases/faults/port_settings.tcl $(call floorplan_check,rob_port,$(CHECK_PORT_START_DEF),utilization layers)
 FAULT_TOP_LAYOUT = $(call floorplan_check,rob_top,$(FAULTS_OUT)/rob_top.def,keepouts pins macros)
-FAULT_TOP_SETTINGS = CHECK_SETTINGS=tests/faults/top_settings.tcl $(call floorplan_check,rob_top,$(CHECK_TOP_START_DEF),utilization layers)
+FAULT_TOP_SETTINGS = CHECK_SETTINGS=tests/cases/faults/top_settings.tcl $(call floorplan_check,rob_top,$(CHECK_TOP_START_DEF),utilization layers)
 
 FAULT_FLAT = $(call routed_setup,rob_port,func,fast) CHECK_SDC=$(FAULTS_OUT)/late_half.sdc \
 	$(call check_session,checks/flat_timing.tcl)
@@ -229,24 +229,24 @@ check-faults: $(CHECK_PORT_DEF) $(CHECK_PORT_START_DEF) $(CHECK_TOP_DEF) $(CHECK
         $(CHECK_PORT_NETLIST) checks/control_x.sv $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF) $(SCAN_OUT)/cells.f
 	@mkdir -p $(FAULTS_OUT)
 	@FAULT_IN=$(CHECK_PORT_DEF) FAULT_OUT=$(FAULTS_OUT)/rob_port.def \
-	  openroad -no_init -exit tests/faults/floorplan_port.tcl > $(FAULTS_OUT)/rob_port.make.log 2>&1
+	  openroad -no_init -exit tests/cases/faults/floorplan_port.tcl > $(FAULTS_OUT)/rob_port.make.log 2>&1
 	$(call expect_failure,$(FAULT_PORT_LAYOUT),$(FAULTS_OUT)/floorplan_port.log,partition layout,pins keepouts scan)
 	$(call expect_failure,$(FAULT_PORT_SETTINGS),$(FAULTS_OUT)/settings_port.log,partition settings,utilization layers)
 	@FAULT_IN=$(CHECK_TOP_DEF) FAULT_OUT=$(FAULTS_OUT)/rob_top.def \
-	  openroad -no_init -exit tests/faults/floorplan_top.tcl > $(FAULTS_OUT)/rob_top.make.log 2>&1
+	  openroad -no_init -exit tests/cases/faults/floorplan_top.tcl > $(FAULTS_OUT)/rob_top.make.log 2>&1
 	$(call expect_failure,$(FAULT_TOP_LAYOUT),$(FAULTS_OUT)/floorplan_top.log,top layout,keepouts pins macros)
 	$(call expect_failure,$(FAULT_TOP_SETTINGS),$(FAULTS_OUT)/settings_top.log,top settings,utilization layers)
-	@tests/faults/slvt_inputs.sh $(CHECK_PORT_NETLIST) $(CHECK_PORT_DEF) $(FAULTS_OUT)
+	@tests/cases/faults/slvt_inputs.sh $(CHECK_PORT_NETLIST) $(CHECK_PORT_DEF) $(FAULTS_OUT)
 	$(call expect_failure,tclsh checks/slvt_share.tcl $(FAULTS_OUT)/slvt.v,$(FAULTS_OUT)/slvt.log,SLVT netlist,slvt)
 	$(call expect_failure,tclsh checks/slvt_share.tcl $(FAULTS_OUT)/truncated.def,$(FAULTS_OUT)/truncated.log,cut DEF,slvt)
 	@rm -rf $(FAULT_CONTROL_X)
 	@mkdir -p $(FAULT_CONTROL_X)/tb
 	@cp -r rtl $(FAULT_CONTROL_X)/rtl
 	@cp -r tb/models $(FAULT_CONTROL_X)/tb/models
-	@patch -s -p1 -d $(FAULT_CONTROL_X) < tests/faults/control_x_ack_reset.patch
+	@patch -s -p1 -d $(FAULT_CONTROL_X) < tests/cases/faults/control_x_ack_reset.patch
 	@$(call control_x_list,$(FAULT_CONTROL_X),$(FAULT_CONTROL_X)/files.f)
 	$(call expect_failure,$(call control_x_sim,-f $(FAULT_CONTROL_X)/files.f),$(FAULTS_OUT)/control_x.log,ack_valid without reset,control_x)
-	@tests/faults/routed_inputs.sh $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF) constraints/rob_port.func.sdc $(FAULTS_OUT)
+	@tests/cases/faults/routed_inputs.sh $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF) constraints/rob_port.func.sdc $(FAULTS_OUT)
 	$(call expect_failure,$(FAULT_FLAT),$(FAULTS_OUT)/flat_late_half.log,flat timing with clk_half late,hold crossing)
 	$(call expect_failure,$(FAULT_SPEF),$(FAULTS_OUT)/flat_truncated.log,flat timing with cut SPEF,parasitics)
 	$(call expect_failure,$(FAULT_CLOCKS),$(FAULTS_OUT)/clocks_late_half.log,clocks with clk_half late,offset slew)

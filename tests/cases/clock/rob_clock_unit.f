@@ -3,4 +3,4 @@ rtl/common/rob_reset_sync.sv
 rtl/common/rob_clock_mux.sv
 rtl/top/rob_clock_divider.sv
 rtl/top/rob_clock_unit.sv
-tests/clock/rob_clock_unit_tb.sv
+tests/cases/clock/rob_clock_unit_tb.sv
