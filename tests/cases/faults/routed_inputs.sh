@@ -7,10 +7,10 @@ out=$4
 mkdir -p "$out"
 
 # CLK_HALF LATE AT THE PARTITION PINS
-# The top delivers clk_half 260 ps after clk_core in place of 119 ps, and the clock paths get a slew limit
-# that the trees cannot meet.
-sed -E 's/^set_clock_latency -source 119 /set_clock_latency -source 260 /' "$sdc" > "$out/late_half.sdc"
-grep -q 'source 260' "$out/late_half.sdc"
+# The top delivers clk_half 260 ps after clk_core at every corner in place of 119 ps at SS, and the clock
+# paths get a slew limit that the trees cannot meet.
+sed -E 's/^set half_pin_offset \{.*\}$/set half_pin_offset {SS 260 TT 260 FF 260}/' "$sdc" > "$out/late_half.sdc"
+grep -q 'SS 260 TT 260 FF 260' "$out/late_half.sdc"
 echo 'set_max_transition 20 -clock_path [all_clocks]' >> "$out/late_half.sdc"
 
 # PARASITICS CUT SHORT
