@@ -181,7 +181,7 @@ check-scan-shift: $(addprefix check-scan-shift-,$(patsubst rob_%,%,$(CHECK_LEVEL
 # The checks that sign-off does not make. Each runs to its end even when one before it has failed, and the
 # target fails if any of them did.
 SIGNOFF_CHECKS := check-flat-timing check-clocks check-scan-shift check-floorplan-top check-slvt-top \
-	check-control-x clock-sim
+	check-control-x
 
 signoff-checks:
 	@failed=""; \

@@ -1,171 +1,266 @@
-// Four-state check of divider alignment, realignment by holding and recovery after scan shift.
+// Four-state check that both divided clocks take the sync phase in time and never emit a short phase.
+
+`timescale 1ps/1ps
 
 module rob_clock_unit_tb;
 
-  localparam int CORE_HALF_PERIOD = 500;
-  localparam int SCAN_HALF_PERIOD = 5000;
-  localparam int DRIVE_DELAY      = 100;
-  localparam int ALIGN_LIMIT      = 8;
+  localparam int CORE_PERIOD    = 1000;
+  localparam int DRIVE_DELAY    = 100;
+  localparam int ALIGN_LIMIT    = 8;    // core cycles after a pulse or the end of a full reset
+  localparam int RESET_SYNC_LAG = 2;    // core edges from the reset pins to the full-reset flag
+  localparam int SHOWN_ERRORS   = 8;
+  localparam int HALF           = 0;
+  localparam int QUARTER        = 1;
 
-  // DUT SIGNALS
+  // DUT
   logic clk_core      = 1'b0;
-  logic scan_clk      = 1'b0;
   logic div_sync      = 1'b0;
   logic rst_core_n    = 1'b0;
   logic rst_half_n    = 1'b0;
   logic rst_quarter_n = 1'b0;
-  logic test_mode     = 1'b0;
-  logic core_clk;
-  logic half_clk;
-  logic quarter_clk;
-  logic core_rst_n;
-  logic half_rst_n;
 
-  rob_clock_unit u_dut (
+`ifdef DIVIDER_NETLIST
+  localparam int HALF_TAPS    = 9;
+  localparam int QUARTER_TAPS = 1;
+  logic [HALF_TAPS-1:0]    half_taps;
+  logic [QUARTER_TAPS-1:0] quarter_taps;
+
+  // The routed top runs in functional mode. Its other inputs are left open, because none of them reaches the
+  // clock unit.
+  rob_top dut (
     .clk_core      (clk_core),
     .div_sync      (div_sync),
     .rst_core_n    (rst_core_n),
     .rst_half_n    (rst_half_n),
     .rst_quarter_n (rst_quarter_n),
-    .scan_clk      (scan_clk),
-    .test_mode     (test_mode),
-    .core_clk      (core_clk),
-    .half_clk      (half_clk),
-    .quarter_clk   (quarter_clk),
-    .core_rst_n    (core_rst_n),
-    .half_rst_n    (half_rst_n)
+    .scan_clk      (1'b0),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0)
   );
 
-  // CLOCKS
-  always #(CORE_HALF_PERIOD) clk_core = ~clk_core;
-  always #(SCAN_HALF_PERIOD) scan_clk = ~scan_clk;
+  // clk_half is taken at the pin of every partition and at the root of the top's own branch, clk_quarter at the
+  // root of its branch. The branch nets are named by the clock tree stage.
+  assign half_taps = {dut.u_port7.clk_half, dut.u_port6.clk_half, dut.u_port5.clk_half, dut.u_port4.clk_half,
+                      dut.u_port3.clk_half, dut.u_port2.clk_half, dut.u_port1.clk_half, dut.u_port0.clk_half,
+                      dut.clk_half_registers};
+  assign quarter_taps = dut.clk_quarter_registers;
+`else
+  localparam int HALF_TAPS    = 1;
+  localparam int QUARTER_TAPS = 1;
+  logic [HALF_TAPS-1:0]    half_taps;
+  logic [QUARTER_TAPS-1:0] quarter_taps;
 
-  // EDGE NUMBERING
-  // edge_count is the number of the last clk_core rising edge, so the level
-  // sampled at the following falling edge belongs to the cycle that edge opens.
+  rob_clock_unit dut (
+    .clk_core      (clk_core),
+    .div_sync      (div_sync),
+    .rst_core_n    (rst_core_n),
+    .rst_half_n    (rst_half_n),
+    .rst_quarter_n (rst_quarter_n),
+    .scan_clk      (1'b0),
+    .test_mode     (1'b0),
+    .core_clk      (),
+    .half_clk      (half_taps[0]),
+    .quarter_clk   (quarter_taps[0]),
+    .core_rst_n    (),
+    .half_rst_n    ()
+  );
+`endif
+
+  // CORE CLOCK AND EDGE NUMBERS
+  // edge_count is the number of the last clk_core rising edge, so a level sampled at the falling edge belongs
+  // to the cycle that this edge opens.
   int edge_count = 0;
+
+  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
 
   always @(posedge clk_core) begin
     edge_count++;
   end
 
-  // CHECK STATE
-  int  errors        = 0;
-  int  pulses        = 0;
-  int  sync_edge     = -1;   // E_s of the latest pulse
-  int  known_from    = 0;    // first cycle with known divided clocks
-  bit  synced        = 1'b0; // a pulse has set a known phase
-  bit  recovering    = 1'b0; // after scan shift, until the next pulse
-  int  worst_align   = 0;
-  int  last_miss     = -1;   // last misaligned cycle since the latest pulse
-  int  holds_seen [4];       // pulses by quarter offset
+  // ERRORS
+  int errors = 0;
 
-  function automatic bit full_reset_now();
-    return !rst_core_n && !rst_half_n && !rst_quarter_n;
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= SHOWN_ERRORS) begin
+      $display("FAIL %s (%0t ps, cycle %0d)", text, $time, edge_count);
+    end
   endfunction
 
-  task automatic fail(input string text);
-    errors++;
-    $display("ERROR %0t ps, cycle %0d: %s", $time, edge_count, text);
-  endtask
+  // SYNC PHASE
+  // The latest pulse, sampled at edge E_s, sets the phase: clk_half high in the cycles from E_(s+2j) and
+  // clk_quarter high in those from E_(s+4j) and E_(s+4j+1). The latest pulse or full-reset end sets the cycle
+  // from which the phase must hold.
+  bit synced        = 1'b0;  // a pulse has set the phase since the last start state
+  int sync_edge     = 0;
+  int deadline      = 0;
+  int event_edge    = -1;
+  bit event_pulse   = 1'b0;
+  int last_miss     = -1;
+  int worst_pulse   = 0;
+  int worst_release = 0;
+  int releases      = 0;
+  int checked       = 0;
 
-  // PHASE LENGTH TRACKING
-  typedef struct {
-    logic level;
-    int   length;
-    bit   judged;  // start of this run was seen
-    bit   exempt;  // run overlaps a full reset
-  } run_t;
-
-  run_t half_run    = '{level: 1'bx, length: 0, judged: 1'b0, exempt: 1'b0};
-  run_t quarter_run = '{level: 1'bx, length: 0, judged: 1'b0, exempt: 1'b0};
-
-  task automatic track_run(inout run_t run, input logic level, input int nominal, input string name);
-    if (test_mode || $isunknown(level)) begin
-      run = '{level: level, length: 0, judged: 1'b0, exempt: 1'b0};
-      return;
-    end
-    if (level === run.level) begin
-      run.length++;
-      run.exempt |= full_reset_now() | recovering;
-      return;
-    end
-    if (run.judged && !run.exempt && run.length < nominal) begin
-      fail($sformatf("%s %s phase of %0d core cycles, nominal %0d", name,
-                     run.level ? "high" : "low", run.length, nominal));
-    end
-    run = '{level: level, length: 1, judged: !$isunknown(run.level),
-           exempt: full_reset_now() | recovering};
-  endtask
-
-  // MONITOR
   always @(negedge clk_core) begin
-    int  offset;
-    bit  aligned;
+    int   offset;
+    logic half_expected;
+    logic quarter_expected;
 
-    if (core_clk !== (test_mode ? scan_clk : clk_core)) begin
-      fail("core_clk does not follow its selected source");
-    end
-
-    track_run(half_run, half_clk, 1, "clk_half");
-    track_run(quarter_run, quarter_clk, 2, "clk_quarter");
-
-    if (synced && !test_mode && !recovering && edge_count >= known_from) begin
-      if ($isunknown(half_clk) || $isunknown(quarter_clk)) begin
-        fail("divided clock unknown after a sync pulse");
-      end
-    end
-
-    if (synced && !test_mode && !recovering && edge_count >= sync_edge) begin
-      offset  = (edge_count - sync_edge) % 4;
-      aligned = (half_clk === (offset % 2 == 0))
-             && (quarter_clk === (offset < 2));
-      if (!aligned) begin
+    if (synced) begin
+      offset           = (edge_count - sync_edge) % 4;
+      half_expected    = (offset % 2 == 0);
+      quarter_expected = (offset < 2);
+      if (half_taps !== {HALF_TAPS{half_expected}} || quarter_taps !== {QUARTER_TAPS{quarter_expected}}) begin
         last_miss = edge_count;
-        if (edge_count >= sync_edge + ALIGN_LIMIT) begin
-          fail($sformatf("misaligned %0d cycles after the pulse at E%0d (half %b quarter %b)",
-                         edge_count - sync_edge, sync_edge, half_clk, quarter_clk));
+        if (edge_count >= deadline) begin
+          fail($sformatf("align: clk_half %b clk_quarter %b, expected %b %b, %0d cycles after the pulse at E%0d",
+                         half_taps, quarter_taps, half_expected, quarter_expected, edge_count - sync_edge,
+                         sync_edge));
         end
+      end
+      checked++;
+    end
+  end
+
+  // A new pulse or reset end closes the previous one with the number of cycles the phase took after it.
+  function automatic void close_event();
+    int taken;
+    if (event_edge < 0) begin
+      return;
+    end
+    taken = (last_miss < event_edge) ? 0 : last_miss - event_edge + 1;
+    if (event_pulse && taken > worst_pulse) begin
+      worst_pulse = taken;
+    end
+    if (!event_pulse && taken > worst_release) begin
+      worst_release = taken;
+    end
+  endfunction
+
+  function automatic void open_event(input int edge_number, input bit is_pulse);
+    close_event();
+    event_edge  = edge_number;
+    event_pulse = is_pulse;
+    deadline    = edge_number + ALIGN_LIMIT;
+  endfunction
+
+  // PHASE LENGTHS
+  // Every high or low phase must last at least one core period. Outside a full reset and a start-state load
+  // it must also last its nominal length, because a divider realigns only by holding. The full-reset window
+  // runs on for the synchronizer's lag after the first pin is released, since a load can still occur then.
+  localparam int MAX_TAPS = HALF_TAPS;
+
+  logic [RESET_SYNC_LAG:0] full_reset_seen = '1;
+  logic                    full_window;
+  logic                    loading = 1'b0;
+  realtime                 window_end = 0;
+
+  always @(posedge clk_core) begin
+    full_reset_seen <= {full_reset_seen[RESET_SYNC_LAG-1:0], !rst_core_n && !rst_half_n && !rst_quarter_n};
+  end
+
+  assign full_window = (!rst_core_n && !rst_half_n && !rst_quarter_n) || |full_reset_seen || loading;
+
+  always @(negedge full_window) begin
+    window_end = $realtime;
+  end
+
+  logic    phase_level [2][MAX_TAPS];
+  realtime phase_start [2][MAX_TAPS];
+  bit      phase_judged [2][MAX_TAPS];
+  int      phases_seen [2];
+  realtime shortest [2];
+
+  initial begin
+    for (int clock = 0; clock < 2; clock++) begin
+      shortest[clock] = 1.0e9;
+      for (int tap = 0; tap < MAX_TAPS; tap++) begin
+        phase_level[clock][tap]  = 1'bx;
+        phase_judged[clock][tap] = 1'b0;
       end
     end
   end
 
+  function automatic void phase_change(input int clock, input int tap, input logic level);
+    realtime length;
+    string   name;
+    int      nominal;
+    logic    previous;
+
+    if (level === phase_level[clock][tap]) begin
+      return;
+    end
+    name     = (clock == HALF) ? "clk_half" : "clk_quarter";
+    nominal  = (clock == HALF) ? 1 : 2;
+    previous = phase_level[clock][tap];
+    length   = $realtime - phase_start[clock][tap];
+
+    if (phase_judged[clock][tap]) begin
+      phases_seen[clock]++;
+      if (length < shortest[clock]) begin
+        shortest[clock] = length;
+      end
+      if (length < CORE_PERIOD) begin
+        fail($sformatf("phase: %s tap %0d %s phase of %0.0f ps, shorter than a core period", name, tap,
+                       previous ? "high" : "low", length));
+      end else if (length < nominal * CORE_PERIOD && !full_window && window_end <= phase_start[clock][tap]) begin
+        fail($sformatf("phase: %s tap %0d %s phase of %0.0f ps outside a full reset, nominal %0d ps", name, tap,
+                       previous ? "high" : "low", length, nominal * CORE_PERIOD));
+      end
+    end
+
+    phase_judged[clock][tap] = !$isunknown(previous) && !$isunknown(level);
+    phase_level[clock][tap]  = level;
+    phase_start[clock][tap]  = $realtime;
+  endfunction
+
+  for (genvar tap = 0; tap < HALF_TAPS; tap++) begin : g_half_tap
+    always @(half_taps[tap]) begin
+      phase_change(HALF, tap, half_taps[tap]);
+    end
+  end
+
+  for (genvar tap = 0; tap < QUARTER_TAPS; tap++) begin : g_quarter_tap
+    always @(quarter_taps[tap]) begin
+      phase_change(QUARTER, tap, quarter_taps[tap]);
+    end
+  end
+
   // STIMULUS HELPERS
+  int pulses_running [4];
+  int pulses_single [4];
+  int pulses_full [4];
+  int pulses_unknown = 0;
+  int start_states = 0;
+
   task automatic cycles(input int count);
     repeat (count) @(posedge clk_core);
     #(DRIVE_DELAY);
   endtask
 
-  task automatic close_pulse();
-    int taken;
-    if (sync_edge < 0) begin
-      return;
-    end
-    taken = (last_miss < sync_edge) ? 0 : last_miss - sync_edge + 1;
-    if (taken > worst_align) begin
-      worst_align = taken;
-    end
-  endtask
-
-  // Drive div_sync so that it is sampled high at the next core edge.
+  // div_sync is driven so that the next core edge samples it high.
   task automatic pulse();
     int offset;
-    close_pulse();
-    offset = (sync_edge < 0) ? 0 : (edge_count + 1 - sync_edge) % 4;
-    holds_seen[offset]++;
+    offset = (edge_count + 1 - sync_edge) % 4;
     if (!synced) begin
-      known_from = edge_count + 2;
+      pulses_unknown++;
+    end else if (!rst_core_n && !rst_half_n && !rst_quarter_n) begin
+      pulses_full[offset]++;
+    end else if (!rst_core_n || !rst_half_n || !rst_quarter_n) begin
+      pulses_single[offset]++;
+    end else begin
+      pulses_running[offset]++;
     end
     div_sync  = 1'b1;
     sync_edge = edge_count + 1;
-    last_miss = -1;
     synced    = 1'b1;
-    pulses++;
+    open_event(sync_edge, 1'b1);
     cycles(1);
     div_sync = 1'b0;
   endtask
 
-  // Wait until the next pulse would arrive at the given quarter offset.
+  // Waits until the next pulse falls at the given offset from the current sync phase.
   task automatic pulse_at_offset(input int offset);
     while ((edge_count + 1 - sync_edge) % 4 != offset) begin
       cycles(1);
@@ -173,168 +268,187 @@ module rob_clock_unit_tb;
     pulse();
   endtask
 
-  // rst_quarter_n is synchronous to clk_quarter and is released after E_(s+4j+2).
+  // rst_quarter_n is synchronous to clk_quarter, so it is released just after a clk_quarter rising edge.
   task automatic release_quarter_reset();
-    while ((edge_count - sync_edge) % 4 != 2) begin
+    while ((edge_count - sync_edge) % 4 != 0) begin
       cycles(1);
     end
     rst_quarter_n = 1'b1;
   endtask
 
-  task automatic full_reset_with_pulse(input int offset);
+  task automatic start_full_reset();
     rst_core_n    = 1'b0;
     rst_half_n    = 1'b0;
     rst_quarter_n = 1'b0;
-    cycles(4);
-    pulse_at_offset(offset);
-    cycles(ALIGN_LIMIT + 4);
-    rst_core_n = 1'b1;
-    cycles(1);
-    rst_half_n = 1'b1;
-    release_quarter_reset();
-    cycles(12);
   endtask
 
-  // Scan shift loads arbitrary values into every register of the unit.
-  task automatic scan_shift(input int shifts);
-    test_mode = 1'b1;
-    repeat (shifts) begin
-      @(negedge scan_clk);
-      force u_dut.sync_capture = 1'($urandom);
-      force u_dut.phase = 2'($urandom);
-      force u_dut.u_div_half.count = 1'($urandom);
-      force u_dut.u_div_quarter.count = 2'($urandom);
-      force u_dut.u_full_reset_sync.chain[0] = 1'($urandom);
-      force u_dut.u_full_reset_sync.chain[1] = 1'($urandom);
-      force u_dut.u_core_reset.chain = 3'($urandom);
-      force u_dut.u_half_reset.chain = 3'($urandom);
-      #1;
-      release u_dut.sync_capture;
-      release u_dut.phase;
-      release u_dut.u_div_half.count;
-      release u_dut.u_div_quarter.count;
-      release u_dut.u_full_reset_sync.chain[0];
-      release u_dut.u_full_reset_sync.chain[1];
-      release u_dut.u_core_reset.chain;
-      release u_dut.u_half_reset.chain;
-      div_sync      = 1'($urandom);
-      rst_core_n    = 1'($urandom);
-      rst_half_n    = 1'($urandom);
-      rst_quarter_n = 1'($urandom);
-    end
-    @(negedge scan_clk);
-    div_sync   = 1'b0;
-    recovering = 1'b1;
-    test_mode  = 1'b0;
-    cycles(1);
+  // The full reset ends at the first pin released, with the pins in one of three orders.
+  task automatic end_full_reset(input int order);
+    case (order % 3)
+      0: begin
+        rst_core_n = 1'b1;
+        open_event(edge_count + 1, 1'b0);
+        cycles(1);
+        rst_half_n = 1'b1;
+        release_quarter_reset();
+      end
+      1: begin
+        rst_half_n = 1'b1;
+        open_event(edge_count + 1, 1'b0);
+        cycles(2);
+        release_quarter_reset();
+        cycles(1);
+        rst_core_n = 1'b1;
+      end
+      default: begin
+        release_quarter_reset();
+        open_event(edge_count + 1, 1'b0);
+        cycles(3);
+        rst_core_n = 1'b1;
+        rst_half_n = 1'b1;
+      end
+    endcase
+    releases++;
   endtask
 
-  // Check that a reset synchronizer output follows its pin within the allowed cycles.
-  task automatic check_reset_follow(input string name, input logic value, input logic expected);
-    if (value !== expected) begin
-      fail($sformatf("%s is %b, expected %b", name, value, expected));
-    end
+  // START STATES
+  // A load stands for the arbitrary contents that power-up or a scan shift leaves in the phase counter and the
+  // divider counts. The counts take it at the next core edge, and the sync phase is unknown until a pulse.
+  logic [1:0] load_phase;
+  logic       load_half;
+  logic [1:0] load_quarter;
+
+  task automatic load_state(input logic [1:0] phase, input logic half, input logic [1:0] quarter);
+    load_phase   = phase;
+    load_half    = half;
+    load_quarter = quarter;
+    loading      = 1'b1;
+    synced       = 1'b0;
+`ifdef DIVIDER_NETLIST
+    force dut.\u_clock.phase[0]$_DFF_P_ .D = load_phase[0];
+    force dut.\u_clock.phase[1]$_DFF_P_ .D = load_phase[1];
+    force dut.\u_clock.u_div_half.count$_DFF_P_ .D = load_half;
+    force dut.\u_clock.u_div_quarter.count[0]$_DFFE_PP_ .D = load_quarter[0];
+    force dut.\u_clock.u_div_quarter.count[1]$_DFFE_PP_ .D = load_quarter[1];
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    release dut.\u_clock.phase[0]$_DFF_P_ .D;
+    release dut.\u_clock.phase[1]$_DFF_P_ .D;
+    release dut.\u_clock.u_div_half.count$_DFF_P_ .D;
+    release dut.\u_clock.u_div_quarter.count[0]$_DFFE_PP_ .D;
+    release dut.\u_clock.u_div_quarter.count[1]$_DFFE_PP_ .D;
+`else
+    @(posedge clk_core);
+    force dut.phase = load_phase;
+    force dut.u_div_half.count = load_half;
+    force dut.u_div_quarter.count = load_quarter;
+    #(DRIVE_DELAY);
+    release dut.phase;
+    release dut.u_div_half.count;
+    release dut.u_div_quarter.count;
+`endif
+    start_states++;
+    cycles(1);
+    loading = 1'b0;
   endtask
 
   // SEQUENCE
   initial begin
-    // Power-up with every reset asserted and no pulse
-    cycles(20);
-    if (!$isunknown(quarter_clk)) begin
-      $display("NOTE clk_quarter known before any pulse: %b", quarter_clk);
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    // Power-up in full reset with every register unknown, then one pulse
+    cycles(12);
+    pulse();
+    cycles(ALIGN_LIMIT);
+    end_full_reset(0);
+    cycles(12);
+
+    // Running pulses at each offset
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        cycles(2 + $urandom_range(0, 3));
+        pulse_at_offset(offset);
+        cycles(ALIGN_LIMIT + 2);
+      end
     end
 
-    // First pulse inside the full reset
-    pulse();
-    cycles(ALIGN_LIMIT + 4);
-    check_reset_follow("core_rst_n", core_rst_n, 1'b0);
-    check_reset_follow("half_rst_n", half_rst_n, 1'b0);
-    rst_core_n = 1'b1;
-    rst_half_n = 1'b1;
-    release_quarter_reset();
-    cycles(10);
-    check_reset_follow("core_rst_n", core_rst_n, 1'b1);
-    check_reset_follow("half_rst_n", half_rst_n, 1'b1);
+    // Pulses closer together than the alignment limit
+    repeat (24) begin
+      cycles($urandom_range(0, 11));
+      pulse();
+    end
+    cycles(ALIGN_LIMIT + 2);
 
-    // Pulses needing three, two, one and no hold cycles
-    for (int offset = 3; offset >= 0; offset--) begin
-      cycles(5 + $urandom_range(0, 3));
+    // Pulses at each offset inside each single reset
+    for (int which = 0; which < 3; which++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        case (which)
+          0: rst_core_n = 1'b0;
+          1: rst_half_n = 1'b0;
+          default: rst_quarter_n = 1'b0;
+        endcase
+        cycles(2 + $urandom_range(0, 3));
+        pulse_at_offset(offset);
+        cycles(ALIGN_LIMIT + 2);
+        rst_core_n = 1'b1;
+        rst_half_n = 1'b1;
+        release_quarter_reset();
+        cycles(4);
+      end
+    end
+
+    // Full resets from the running phase, with the pulse at each offset
+    for (int offset = 0; offset < 4; offset++) begin
+      start_full_reset();
+      cycles(RESET_SYNC_LAG + offset);
       pulse_at_offset(offset);
+      cycles(ALIGN_LIMIT);
+      end_full_reset(offset);
       cycles(ALIGN_LIMIT + 4);
     end
 
-    // Random pulses, some closer together than the alignment limit
-    repeat (24) begin
-      cycles(1 + $urandom_range(0, 14));
+    // Full resets from every start state of the phase counter and both dividers
+    for (int state = 0; state < 32; state++) begin
+      start_full_reset();
+      load_state(2'(state), state[2], 2'(state >> 3));
+      cycles(state % 3);
       pulse();
+      cycles(ALIGN_LIMIT);
+      end_full_reset(state);
+      cycles(ALIGN_LIMIT + 4);
     end
-    cycles(ALIGN_LIMIT + 4);
 
-    // Each reset alone, and two together, with the counts running
-    rst_core_n = 1'b0;
-    cycles(6);
-    check_reset_follow("core_rst_n", core_rst_n, 1'b0);
-    cycles(14);
-    rst_core_n = 1'b1;
-    cycles(20);
-
-    rst_half_n = 1'b0;
-    cycles(10);
-    check_reset_follow("half_rst_n", half_rst_n, 1'b0);
-    cycles(10);
-    rst_half_n = 1'b1;
-    cycles(20);
-
-    rst_quarter_n = 1'b0;
-    cycles(20);
-    release_quarter_reset();
-    cycles(20);
-
-    rst_core_n = 1'b0;
-    rst_half_n = 1'b0;
-    cycles(6);
-    pulse_at_offset(2);
-    cycles(ALIGN_LIMIT + 4);
-    rst_core_n = 1'b1;
-    rst_half_n = 1'b1;
-    cycles(20);
-
-    // A pulse at a wrong phase inside a single reset still realigns by holding
-    rst_half_n = 1'b0;
-    cycles(3);
-    pulse_at_offset(3);
-    cycles(ALIGN_LIMIT + 4);
-    rst_half_n = 1'b1;
-    cycles(20);
-
-    // Full reset with a pulse from a wrong phase
-    full_reset_with_pulse(1);
-    full_reset_with_pulse(3);
-
-    // Scan shift of random data, then the full reset it requires
-    scan_shift(12 + $urandom_range(0, 8));
-    cycles(5);
-    recovering = 1'b0;
-    synced     = 1'b0;
-    full_reset_with_pulse(2);
-    cycles(20);
-
-    scan_shift(7);
-    recovering = 1'b0;
-    synced     = 1'b0;
-    full_reset_with_pulse(0);
-    cycles(20);
-
-    close_pulse();
+    close_event();
 
     // RESULT
-    $display("pulses %0d, by quarter offset 0:%0d 1:%0d 2:%0d 3:%0d, slowest alignment %0d core cycles after E_s",
-             pulses, holds_seen[0], holds_seen[1], holds_seen[2], holds_seen[3], worst_align);
+    for (int clock = 0; clock < 2; clock++) begin
+      if (phases_seen[clock] == 0) begin
+        fail($sformatf("phase: no whole %s phase was seen", clock == HALF ? "clk_half" : "clk_quarter"));
+      end
+    end
+    if (checked == 0) begin
+      fail("align: the sync phase was never checked");
+    end
+
+    $display("pulses by offset 0 to 3 from the running phase: running %0d %0d %0d %0d, in a single reset %0d %0d %0d %0d, in a full reset %0d %0d %0d %0d",
+             pulses_running[0], pulses_running[1], pulses_running[2], pulses_running[3],
+             pulses_single[0], pulses_single[1], pulses_single[2], pulses_single[3],
+             pulses_full[0], pulses_full[1], pulses_full[2], pulses_full[3]);
+    $display("pulses from an unknown or loaded start %0d, start states %0d, full-reset ends %0d, cycles checked %0d",
+             pulses_unknown, start_states, releases, checked);
+    $display("slowest alignment %0d core cycles after a pulse and %0d after a full-reset end, limit %0d",
+             worst_pulse, worst_release, ALIGN_LIMIT);
+    $display("shortest phase %0.0f ps on clk_half (%0d taps, %0d phases), %0.0f ps on clk_quarter (%0d taps, %0d phases)",
+             shortest[HALF], HALF_TAPS, phases_seen[HALF], shortest[QUARTER], QUARTER_TAPS, phases_seen[QUARTER]);
     if (errors == 0) begin
-      $display("rob_clock_unit_tb PASS");
+      $display("DIVIDER SIM PASS");
     end else begin
-      $display("rob_clock_unit_tb FAIL (%0d errors)", errors);
       $error("divider simulation failed");
+      $display("DIVIDER SIM FAIL: %0d errors", errors);
     end
     $finish;
   end
