@@ -24,7 +24,8 @@
       "+test=resets_alone +seed=4",
       "+test=resets_all +seed=5",
       "+test=div_sync +seed=6",
-      "+test=saturation +seed=7"
+      "+test=saturation +seed=7",
+      "+test=overrun +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

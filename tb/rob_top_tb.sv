@@ -303,6 +303,7 @@ module rob_top_tb;
     SHAPE_LATE_EOP,
     SHAPE_NO_SOP,
     SHAPE_NO_CREDIT,
+    SHAPE_NO_CREDIT_TAIL,       // words 0 and 1 on credits, words 2 and 3 without
     SHAPE_SOP_ONLY              // beats 0 and 1, then the next sop cuts it
   } shape_e;
 
@@ -337,6 +338,10 @@ module rob_top_tb;
   int probe_beat;
   int cut_left [PORTS];       // cut writes still to send, the last one closed by an early eop
   int cut_sent [PORTS];
+  int cut_stride;             // sequence step between cut writes, 2 keeps them in group 0
+  bit overrun_watch [PORTS];
+  int credit_in_edge [PORTS];   // last edge at which the port returned credits
+  int credit_out_edge [PORTS];  // last edge at which a beat went out on a credit
 
   logic [71:0] egr_history [PORTS][2];
   int egr_steps [PORTS];
@@ -534,7 +539,7 @@ module rob_top_tb;
       return 1;
     end
     if (cut_left[p] > 0) begin
-      c = make_copy(p, cut_sent[p] % WINDOW, cut_left[p] == 1 ? SHAPE_EARLY_EOP : SHAPE_SOP_ONLY, 0);
+      c = make_copy(p, (cut_sent[p] * cut_stride) % WINDOW, cut_left[p] == 1 ? SHAPE_EARLY_EOP : SHAPE_SOP_ONLY, 0);
       cut_left[p]--;
       cut_sent[p]++;
       build_copy(p, c);
@@ -561,6 +566,30 @@ module rob_top_tb;
     end
     build_copy(p, c);
     return 1;
+  endfunction
+
+  function automatic bit without_credit(shape_e shape, int beat);
+    return shape == SHAPE_NO_CREDIT || (shape == SHAPE_NO_CREDIT_TAIL && beat >= 4);
+  endfunction
+
+  function automatic int first_free_beat(shape_e shape);
+    case (shape)
+      SHAPE_NO_CREDIT: return 0;
+      SHAPE_NO_CREDIT_TAIL: return 4;
+      default: return -1;
+    endcase
+  endfunction
+
+  // A word sent without a credit can only be sure to meet a full FIFO if the sender holds no credit and no
+  // credit has come back since its last credited beat. The check ends with the word's second beat, so a
+  // credit for an entry freed in the last half cycle before the word is judged cannot be seen.
+  function automatic void overrun_premise(int p, int beat, int at_edge);
+    if (beat % 2 == 0 && credits.available[p] > 0)
+      fail($sformatf("port %0d: word without credit sent at edge %0d while the sender held %0d credits", p, at_edge,
+                     credits.available[p]));
+    if (credit_in_edge[p] > credit_out_edge[p])
+      fail($sformatf("port %0d: a credit came back at edge %0d, after the last credited beat at %0d, so the FIFO may have had room",
+                     p, credit_in_edge[p], credit_out_edge[p]));
   endfunction
 
   task automatic link_idle(int p);
@@ -614,8 +643,10 @@ module rob_top_tb;
     end
     if (!rst_core_n && cycle - core_fell >= 2 * HALF_ENTRY_CYCLES && lnk_credit[p] != 2'd0)
       fail($sformatf("port %0d returned %0d credits while rst_core_n is asserted", p, lnk_credit[p]));
-    if (lnk_credit[p] != 2'd0)
+    if (lnk_credit[p] != 2'd0) begin
       credits.give(p, int'(lnk_credit[p]));
+      credit_in_edge[p] = at_edge;
+    end
 
     // beats
     if (!link_busy[p]) begin
@@ -627,10 +658,15 @@ module rob_top_tb;
     b = link_beat[p];
     shape = link_copy[p].shape;
     last = copy_last_beat(shape);
+    if (overrun_watch[p] && first_free_beat(shape) >= 0 && (b == first_free_beat(shape) || b == first_free_beat(shape) + 1))
+      overrun_premise(p, b, at_edge);
     if (b % 2 == 0 && shape != SHAPE_NO_SOP) begin
-      if (shape != SHAPE_NO_CREDIT && credits.available[p] <= 0) begin
-        link_idle(p);
-        return;
+      if (!without_credit(shape, b)) begin
+        if (credits.available[p] <= 0) begin
+          link_idle(p);
+          return;
+        end
+        credit_out_edge[p] = at_edge;
       end
       credits.take(p);
     end
@@ -2022,6 +2058,136 @@ module rob_top_tb;
     check_rest_registers(1);
   endtask
 
+  // OVERRUN
+
+  int overrun_fillers;        // cut writes sent on port 0 in this run
+
+  // Cut writes fill port 0 until its FIFO holds nothing else, then a good write takes the last credits and
+  // the overrun write follows at once. The good write must be delivered intact. The overrun write must be
+  // dropped from the first word that found the FIFO full, with its credits returned and a protocol error.
+  task automatic overrun_trial(string what, shape_e shape, int good_flow, int over_flow, int fillers);
+    copy_t good;
+    copy_t over;
+    int words_free;
+    int limit;
+    logic [31:0] value;
+    take_snapshot();
+    tx_flow_start(good_flow, 0, 1);
+    tx_flow_start(over_flow, 0, 1);
+    tx_enable[good_flow] = 0;
+    tx_enable[over_flow] = 0;
+    for (int i = 0; i < fillers; i++) begin
+      directed[0].push_back(make_copy(0, (2 * overrun_fillers) % WINDOW, SHAPE_SOP_ONLY, 0));
+      overrun_fillers++;
+    end
+    good = make_copy(good_flow, claim_write(good_flow), SHAPE_NORMAL, 1);
+    over = make_copy(over_flow, 0, shape, 0);
+    directed[0].push_back(good);
+    directed[0].push_back(over);
+    wait_ticket(over.ticket);
+    wait_flow(good_flow, 1, 1000);
+
+    limit = cycle + 2000;
+    while (credits.available[0] != FIFO_DEPTH) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: port 0 holds %0d credits after its FIFO drained, expected %0d", what, credits.available[0],
+                       FIFO_DEPTH));
+        break;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+    if (model.flows[over_flow].next_delivery != 0)
+      fail($sformatf("%s: the write sent past the credits was delivered", what));
+
+    // each filler is cut once by the next sop, and the overrun counts at least its first dropped word
+    words_free = (shape == SHAPE_NO_CREDIT) ? 4 : 2;
+    check_delta(what, 0, EVENT_PROTOCOL, fillers + 1, fillers + words_free);
+    check_delta(what, 0, EVENT_ACCEPTED, 1, 1);
+    check_delta(what, 0, EVENT_CRC, 0, 0);
+    check_delta(what, 0, EVENT_DUPLICATE, 0, 0);
+    check_delta(what, 0, EVENT_OUT_OF_WINDOW, 0, 0);
+    reg_read(reg_port(0, EVENT_PROTOCOL), value);
+    $display("%s: port 0 protocol errors up by %0d, %0d of them for the cut writes", what,
+             int'(value[15:0]) - counter_snapshot[0][EVENT_PROTOCOL], fillers);
+  endtask
+
+  // A word sent past the credits into a full FIFO (review R2-5). Ports 1 to 7 keep claim unit 0 busy with cut
+  // writes, so port 0 gets one claim in 16 core cycles and its FIFO frees one entry at a time.
+  task automatic run_overrun();
+    int start_ports [PORTS][5];
+    int start_top [4];
+    int now_ports [PORTS][5];
+    int now_top [4];
+    int over_flows [4] = '{9, 11, 13, 15};
+    int cut_total;
+    int limit;
+    ready_percent = 100;
+    retry_timeout = 0;
+    set_auto_ports(0);
+    disable_flows();
+    read_counters(start_ports, start_top);
+
+    // cut writes in group 0 on the other ports
+    cut_stride = 2;
+    for (int p = 1; p < PORTS; p++) begin
+      cut_sent[p] = 0;
+      cut_left[p] = 1 << 20;
+    end
+    wait_cycles(200);
+
+    overrun_watch[0] = 1;
+    overrun_fillers = 0;
+    overrun_trial("whole write without credit", SHAPE_NO_CREDIT, 8, 9, 32);
+    overrun_trial("words 2 and 3 without credit", SHAPE_NO_CREDIT_TAIL, 10, 11, 32);
+    overrun_trial("whole write without credit after 35 cut writes", SHAPE_NO_CREDIT, 12, 13, 35);
+    overrun_trial("words 2 and 3 without credit after 35 cut writes", SHAPE_NO_CREDIT_TAIL, 14, 15, 35);
+    overrun_watch[0] = 0;
+
+    // each other port ends with an early eop
+    for (int p = 1; p < PORTS; p++)
+      if (cut_left[p] > 1)
+        cut_left[p] = 1;
+    limit = cycle + 4000;
+    while (!(ports_idle() && cut_left.sum() == 0 && credits_full())) begin
+      if (cycle > limit) begin
+        report_state();
+        fail("overrun: links did not come to rest");
+        break;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(60);
+
+    // Every stored sop word reached the top: each cut write claimed its slot and its abort freed it. The
+    // tail overruns stored their sop words too, and the whole-write overruns stored nothing.
+    read_counters(now_ports, now_top);
+    cut_total = overrun_fillers + 2;
+    for (int p = 1; p < PORTS; p++) begin
+      cut_total += cut_sent[p];
+      if (now_ports[p][EVENT_PROTOCOL] - start_ports[p][EVENT_PROTOCOL] != cut_sent[p])
+        fail($sformatf("overrun: port %0d counted %0d protocol errors for %0d cut writes", p,
+                       now_ports[p][EVENT_PROTOCOL] - start_ports[p][EVENT_PROTOCOL], cut_sent[p]));
+    end
+    if (now_top[3] - start_top[3] != cut_total)
+      fail($sformatf("overrun: FREED went up by %0d, expected %0d", now_top[3] - start_top[3], cut_total));
+    if (now_top[1] != start_top[1] || now_top[2] != start_top[2])
+      fail($sformatf("overrun: HELD_DUP and LATE went up by %0d and %0d", now_top[1] - start_top[1], now_top[2] - start_top[2]));
+    if (now_top[0] - start_top[0] != 4)
+      fail($sformatf("overrun: DELIVERED went up by %0d, expected 4", now_top[0] - start_top[0]));
+    for (int f = 0; f < PORTS; f++)
+      reg_expect(reg_slots(f), 32'h0);
+    $display("overrun: %0d cut writes freed, %0d on port 0", cut_total - 2, overrun_fillers);
+
+    // the overrun writes go through when sent again on credits
+    for (int i = 0; i < 4; i++)
+      directed[1 + i].push_back(make_copy(over_flows[i], claim_write(over_flows[i]), SHAPE_NORMAL, 1));
+    for (int i = 0; i < 4; i++)
+      wait_flow(over_flows[i], 1, 400);
+    wait_cycles(40);
+    check_rest_registers(1);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2044,6 +2210,7 @@ module rob_top_tb;
     flows_frozen = 0;
     retries = 0;
     tx_pointer = 0;
+    cut_stride = 1;
     ticket_count = 0;
     copies_sent = 0;
     probe_port = -1;
@@ -2087,6 +2254,9 @@ module rob_top_tb;
       normal_copies[p] = 0;
       cut_left[p] = 0;
       cut_sent[p] = 0;
+      overrun_watch[p] = 0;
+      credit_in_edge[p] = 0;
+      credit_out_edge[p] = 0;
       egr_steps[p] = 0;
       egr_history[p][0] = 72'h0;
       egr_history[p][1] = 72'h0;
@@ -2141,6 +2311,7 @@ module rob_top_tb;
       "resets_all": run_resets_all();
       "div_sync": run_div_sync();
       "saturation": run_saturation();
+      "overrun": run_overrun();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
