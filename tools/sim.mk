@@ -1,6 +1,6 @@
 # SIMULATION
 # Runs of the top-level testbench, each as run name and seed. The sign-off bench check takes the same list from design.json.
-BENCH_RUNS = workload:1 latency:1 single_flow:1 errors:2 ahb:3 resets_alone:4 resets_all:5 div_sync:6 saturation:7
+BENCH_RUNS = workload:1 latency:1 single_flow:1 errors:2 ahb:3 resets_alone:4 resets_all:5 div_sync:6 saturation:7 overrun:8
 BENCH_TOP = rob_top_tb
 BENCH_DIR ?= build/bench
 BENCH_THREADS = 4
