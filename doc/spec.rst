@@ -152,8 +152,28 @@ scan shift or in a full reset whose pulse sets a new phase. ``clk_half`` cannot
 get a short phase, because each of its phases is one core cycle. The short
 phase can only occur inside a full reset, while every functional register is
 held in reset. We accept it because a load that may cut a phase is the only way
-to leave an unknown count. The divider simulation exempts phases that overlap a
-full reset from its short-phase check and checks every other phase.
+to leave an unknown count. The divider simulation therefore holds a phase that
+overlaps a full reset to one core period, and every other phase to its nominal
+length.
+
+Divider simulation
+~~~~~~~~~~~~~~~~~~
+
+The divider simulation (``tests/cases/clock/rob_clock_unit_tb.sv``) is a
+four-state testbench that ``make signoff`` runs on the clock unit's RTL and on
+the whole routed top netlist, with the kit's cell models, no delays and the
+partitions as empty modules. In the netlist it reads ``clk_half`` at the eight
+partition pins and at the root of the top's own branch, and ``clk_quarter`` at
+the root of its branch. It checks that both divided clocks are in the sync
+phase of the latest pulse from the 8th core cycle after each pulse and after
+each full-reset end, that no phase is shorter than one core period, and that
+no phase outside a full reset is shorter than its nominal length. Pulses come
+at each offset from the running phase, while the block runs, inside each
+single reset and inside full resets, and a full reset with its pulse follows
+each of the 32 start states of the phase counter and both divider counts. Run
+``divider-sim-1`` passed on the RTL and on the netlist of run ``top-route-6``,
+with the phase taken 2 core cycles after a pulse at the latest (*Divider
+simulation on the RTL and the routed top*).
 
 Phase enables
 ~~~~~~~~~~~~~

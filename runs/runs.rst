@@ -198,3 +198,13 @@ beside this file.
      - 4
      - 62,341 (55%)
      - top-fix.rst
+   * - divider-sim-1
+     - rob_top
+     - divider simulation, RTL and routed netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - divider-sim-1.rst
