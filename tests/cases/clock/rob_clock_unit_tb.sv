@@ -418,7 +418,7 @@ module rob_clock_unit_tb;
       cycles(state % 3);
       pulse();
       cycles(ALIGN_LIMIT);
-      end_full_reset(state);
+      end_full_reset(state / 4);
       cycles(ALIGN_LIMIT + 4);
     end
 
