@@ -2,7 +2,7 @@ Divider simulation on the RTL and the routed top
 ================================================
 
 Run ``divider-sim-1``: ``make check-divider-rtl check-divider-netlist
-check-faults-divider`` at commit ``9a047bf``. The netlist run took
+check-faults-divider`` at commit ``53d5a89``. The netlist run took
 ``build/rob_top/final.v`` of run ``top-route-6`` (83,349 cells), with the
 partitions as empty modules, the kit's cell models and no delays.
 
@@ -43,8 +43,8 @@ Results
      - 32
    * - whole phases judged (``clk_half``, ``clk_quarter``)
      - not counted
-     - 1,537, 753
-     - 13,833, 753
+     - 1,543, 755
+     - 13,887, 755
    * - slowest alignment after a pulse (limit 8)
      - 2 core cycles
      - 2 core cycles
@@ -67,9 +67,9 @@ The two runs print the same summary:
 ::
 
    pulses by offset 0 to 3 from the running phase: running 9 4 9 10, in a single reset 3 3 3 3, in a full reset 1 1 1 1
-   pulses from an unknown or loaded start 33, start states 32, full-reset ends 37, cycles checked 1514
+   pulses from an unknown or loaded start 33, start states 32, full-reset ends 37, cycles checked 1517
    slowest alignment 2 core cycles after a pulse and 0 after a full-reset end, limit 8
-   shortest phase 1000 ps on clk_half (9 taps, 13833 phases), 1000 ps on clk_quarter (1 taps, 753 phases)
+   shortest phase 1000 ps on clk_half (9 taps, 13887 phases), 1000 ps on clk_quarter (1 taps, 755 phases)
    DIVIDER SIM PASS
 
 We simulate the whole flat top rather than a carved-out clock unit. Synthesis
@@ -80,7 +80,7 @@ because nothing of theirs reaches the clock unit, and the SRAMs are the
 testbench models.
 
 A trace of both clocks at every falling core edge was compared once between
-the RTL and the netlist and matched in all 1,620 cycles, the loaded start
+the RTL and the netlist and matched in all 1,623 cycles, the loaded start
 states included.
 
 Bad inputs
