@@ -208,3 +208,13 @@ beside this file.
      - n/a
      - n/a
      - divider-sim-1.rst
+   * - bench-overflow-1
+     - rob_top
+     - testbench run ``overrun``, RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-overflow-1.rst
