@@ -10,19 +10,19 @@ from collections import defaultdict
 # Each register belongs to the unit that its instance name starts with. The macros count with the bank input
 # registers that drive them.
 UNITS = [
-    ("transport registers", r"u_core\.g_port\[\d+\]\.u_transport\."),
-    ("port queues", r"u_core\.g_port\[\d+\]\.u_port\."),
-    ("bank input registers", r"u_core\.g_(bank|addr)\[\d+\]\.|u_(bank|addr)_g\d"),
-    ("claim units", r"u_core\.g_claim\[\d+\]\."),
-    ("slot tables", r"u_core\.u_slot_state\."),
-    ("head scan", r"u_core\.u_head_scan\."),
-    ("delivery buffer", r"u_core\.u_delivery\."),
-    ("ack and head broadcast", r"u_core\.u_ack\."),
-    ("status", r"u_core\.u_status\."),
-    ("AHB registers", r"u_ahb\."),
-    ("clock unit", r"u_clock\."),
+    ("crossbar, transport registers (rob_core_transport)", r"u_core\.g_port\[\d+\]\.u_transport\."),
+    ("crossbar, port queues (rob_core_port)", r"u_core\.g_port\[\d+\]\.u_port\."),
+    ("bank input registers (rob_core_bank, rob_core_bank_select)", r"u_core\.g_(bank|addr)\[\d+\]\.|u_(bank|addr)_g\d"),
+    ("claim units (rob_core_claim)", r"u_core\.g_claim\[\d+\]\."),
+    ("slot tables (rob_core_slot_state)", r"u_core\.u_slot_state\."),
+    ("head scan (rob_core_head_scan)", r"u_core\.u_head_scan\."),
+    ("delivery buffer (rob_core_delivery)", r"u_core\.u_delivery\."),
+    ("ack and head broadcast (rob_core_ack)", r"u_core\.u_ack\."),
+    ("status (rob_core_status)", r"u_core\.u_status\."),
+    ("AHB registers (rob_ahb_regs)", r"u_ahb\."),
+    ("clock unit (rob_clock_unit)", r"u_clock\."),
 ]
-CLOCK_UNIT = "clock unit"
+CLOCK_UNIT = UNITS[-1][0]
 OTHER = "other"
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 PARTITION = "rob_port"
