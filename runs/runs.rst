@@ -218,3 +218,13 @@ beside this file.
      - n/a
      - n/a
      - bench-overflow-1.rst
+   * - offsets-1
+     - flat
+     - crossing offsets on the routed levels, pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - offsets-1.rst
