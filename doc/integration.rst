@@ -16,7 +16,9 @@ chip supplies only ``clk_core``, ``div_sync`` and, for test, ``scan_clk``.
 
 ``div_sync`` must be high for one core cycle and come from the chip's sync
 generator, in the phase of the neighbours (their ``clk_quarter`` rises on the edge that
-samples the pulse and on every fourth core edge after it). We need:
+samples the pulse and on every fourth core edge after it). It is timed as a
+``clk_core`` input with up to 550 ps of input delay, the budget of
+``dlv_ready``. We need:
 
 * one pulse within each full reset, sampled at least 2 core edges after all
   three resets are low and at least 8 core cycles before the first of them is
@@ -46,6 +48,26 @@ A full reset is needed at power-up and after each scan shift:
    dividers start from an unknown count.
 #. Release the resets in any order. ``rst_quarter_n`` is released
    synchronously to ``clk_quarter``.
+
+Each pin has a minimum low time, whether it is asserted alone or in a full
+reset. The lengths are derived in *Lobster-ROB specification*, section
+"Minimum lengths", and the testbench applies each reset at that length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_core_n``
+     - 13 core cycles
+   * - ``rst_half_n``
+     - 7 ``clk_half`` cycles (14 core cycles)
+   * - ``rst_quarter_n``
+     - 1 ``clk_quarter`` cycle, with the pin low at a ``clk_quarter`` edge
+   * - full reset
+     - 14 core cycles after the core edge that samples the ``div_sync``
+       pulse, and each pin's own minimum
 
 Each reset can also be used alone. The dividers keep running, so the block
 keeps the neighbours' phase. What the neighbours see:
@@ -112,28 +134,209 @@ crosses the SRAM band on M5 and M7 with no flops in the top. It has no reset,
 so it passes during all functional resets. Its value is not defined in
 ``shift``.
 
-Hand-off
---------
+Hand-off views
+--------------
 
-Both levels are handed off once both are signed off (planned).
+``make handoff`` writes the views of both levels into ``build/handoff/rob_port/``
+and ``build/handoff/rob_top/``. Beside them, ``build/handoff/manifest.sha256``
+lists every file with its sha256, the commit of the checkout and the name of
+the run, which is given as ``make handoff HANDOFF_RUN=<name>``. The files can be
+checked with ``sha256sum -c manifest.sha256`` in that folder. The target builds
+what is missing through the flow's own targets, so it runs from a clean
+checkout as well as after ``make signoff``.
+
+The partition's GDS, abstract and Liberty views are those of its own flow,
+copied as they are. The top's abstract, Liberty, SPEF and power-aware netlist
+are written by the scripts in ``flow/handoff/``, and each Liberty view in a
+session of its own corner, because with several corners loaded the fast view
+gets the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 34 44
 
-   * - Level
-     - Views
-   * - ``rob_port``
-     - GDS, LEF abstract, Liberty timing views at SS and FF, gate netlist,
-       SPEF, SDC for ``func`` and ``shift``
-   * - ``rob_top``
-     - GDS with the eight partitions and the ten SRAMs merged, LEF abstract,
-       Liberty timing views at SS and FF, gate netlist with the partitions as
-       instances, SPEF, SDC for ``func`` and ``shift``
+   * - View
+     - ``rob_port``
+     - ``rob_top``
+   * - GDS
+     - ``rob_port.gds``
+     - ``rob_top.gds``, with the layouts of the eight partitions merged
+   * - LEF abstract
+     - ``rob_port.lef``
+     - ``rob_top.lef``
+   * - Liberty at SS, TT and FF
+     - ``rob_port_slow.lib``, ``rob_port_typical.lib``, ``rob_port_fast.lib``
+     - ``rob_top_slow.lib``, ``rob_top_typical.lib``, ``rob_top_fast.lib``
+   * - routed netlist
+     - ``rob_port.v``
+     - ``rob_top.v``, with the partitions and SRAMs as instances
+   * - power-aware netlist
+     - ``rob_port.pg.v``
+     - ``rob_top.pg.v``
+   * - SPEF at SS, TT and FF
+     - ``rob_port_slow.spef`` and so on
+     - ``rob_top_slow.spef`` and so on
+   * - SDC
+     - ``rob_port.func.sdc``, ``rob_port.shift.sdc``
+     - ``rob_top.func.sdc``, ``rob_top.shift.sdc``
 
-The partition views are needed with the top views for flat timing. The SRAM
-macros are ``fakeram_256x128`` and ``fakeram_256x64`` from the PDK, so figures
-that rest on their abstract or typical-only timing model are estimates.
+The partition's views are needed with the top's for flat timing: link
+``rob_port.v`` into every ``u_port<n>`` and read ``rob_port_<corner>.spef``
+with ``-path u_port<n>``. Taps and fillers are left out of both netlists, as
+they have supply pins only.
+
+Run handoff-1
+~~~~~~~~~~~~~
+
+The views in ``build/handoff/`` now are those of run ``handoff-1``, made at
+commit ``df222a3`` from the routed top of run ``top-route-6`` and the routed
+partition of run ``port-route-d14``. Neither layout is final. The top is not
+signed off, and the partition is being rebuilt at 68.04 um wide with a
+per-corner ``clk_half`` offset. When the layouts are replaced, ``make handoff``
+is run again under a new run name, and the figures below are taken from its
+logs in ``build/handoff/logs/``.
+
+Pins and supplies
+~~~~~~~~~~~~~~~~~
+
+The top is 523.152 x 220.32 um in run ``handoff-1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Layers
+     - Pins of ``rob_top``
+   * - west
+     - M4
+     - AHB-Lite, ``clk_core`` (y = 109.0 um), ``scan_clk``, ``div_sync``, the
+       resets, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+   * - north
+     - M5 and M7
+     - ``egr<n>_in`` above partition ``n``, and ``dlv_*``, ``ack_*`` and
+       ``dlv_ready`` from x = 201 to 286 um
+   * - south
+     - M5 and M7
+     - ``lnk<n>_*``, ``lnk<n>_credit`` and ``egr<n>_out`` below partition
+       ``n``
+
+``VDD`` and ``VSS`` are M7 straps running north to south over the whole die,
+0.544 um wide, with a strap of each net every 8.64 um. The abstract blocks M1
+to M7 over the whole die, so chip wires cross the block on M8 and above, and
+the chip grid joins the M7 straps from M8.
+
+The partition is 54 x 89.1 um in run ``handoff-1``, with every pin on M5. The
+north edge has ``iw_*``, ``hb_*``, ``st_*``, ``egr_in``, ``clk_core``
+(x = 26.0 um), ``clk_half`` (x = 27.9 um), the resets, ``test_mode`` and the
+scan pins. The south edge has ``lnk_*``, ``credit`` and ``egr_out``. ``VDD`` and
+``VSS`` are M6 straps running east to west, 0.288 um wide, with a strap of each
+net every 6.48 um, and the top's M7 straps cross them.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The chip must deliver ``clk_core`` to the pin with the same arrival as at the
+neighbours' pins, since the insertion delay inside is matched to theirs:
+595 ps for ``clk_core`` and 714 ps for the divided clocks at SS (see "Clocks
+and sync"). Flat, with the partitions' registers counted, run
+``top-checks-1`` measured 585.0 ps, 687.4 ps and 710.0 ps. The view sessions
+of run ``handoff-1`` give these mean arrivals at the top's own registers and
+at the partition pins, from the ``clk_core`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``
+     - ``clk_half``
+     - ``clk_quarter``
+     - partition ``clk_core`` pins
+     - partition ``clk_half`` pins
+   * - SS
+     - 579.1 ps
+     - 698.9 ps
+     - 700.5 ps
+     - 434.9 ps
+     - 562.7 ps
+   * - TT
+     - 426.8 ps
+     - 499.1 ps
+     - 512.3 ps
+     - 328.0 ps
+     - 417.3 ps
+   * - FF
+     - 340.3 ps
+     - 384.9 ps
+     - 405.4 ps
+     - 267.0 ps
+     - 335.6 ps
+
+These sessions read the SDC without its driving cell. With the BUFx4 driver
+on the ``clk_core`` pin, as sign-off reads it, the registers come about
+10 ps later (``clk_core`` 588.6 ps at SS).
+
+In the Liberty views of the top, ``clk_core`` carries the clock-tree arcs
+from the pin to the registers (193 to 726 ps at SS for the fastest input
+slew, the low end being the dividers on their early branch). Every port is
+timed from ``clk_core``, because the divided clocks are made inside. A port
+on ``clk_half`` or ``clk_quarter`` is launched and captured only on the core
+edges of its clock, whose phase ``div_sync`` sets. Paths to and from those
+ports therefore need a multicycle of 2 or 4 core periods for setup, with hold
+checked at the launch edge (``set_multicycle_path 2 -setup`` and
+``1 -hold`` on ``clk_half`` ports, 4 and 3 on ``clk_quarter`` ports), and the
+neighbours must run their divided clocks in the same phase.
+
+In the partition's views, ``clk_core`` and ``clk_half`` each carry their own
+clock-tree arcs. At SS its registers lie 116 to 142 ps behind the ``clk_core``
+pin and 92 to 124 ps behind the ``clk_half`` pin (run ``port-route-d14``).
+
+Constraints
+~~~~~~~~~~~
+
+The shipped SDC files are the committed constraints of each level and mode
+with one change. In the committed files every port budget counts from the
+register nearest the mean arrival of its clock, which a helper of the sign-off
+command finds while the SDC is read. An integrator may not have that helper,
+so the shipped files name the register that it found on the hand-off layout at
+SS (``-reference_pin`` on each ``set_input_delay`` and ``set_output_delay``)
+and no longer read it. A comment in place of the helper lists the registers.
+
+* Set ``::clock_tree_built`` to 1 before reading the files, or the clocks stay
+  ideal and the budgets count from the clock edge.
+* The partition's ``func`` file takes the ``clk_half`` pin offset of one corner
+  from ``::timing_corner`` (``SS``, ``TT`` or ``FF``). Without it the offset
+  spans all three corners.
+* The Liberty views were written from the ``func`` file without its
+  ``set_driving_cell`` lines, because the driving cell's delay would otherwise
+  count into every arc.
+
+In run ``handoff-1`` each shipped file gave the same worst setup and hold slack
+as the committed file with the helper, on the same layout.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAMs have no drawn layout in the PDK, so the top's GDS holds
+  ``fakeram_256x128`` and ``fakeram_256x64`` as empty cells, to be replaced by
+  the memories' own layout. Their timing is a typical-only model that serves
+  every corner under a doubled derate, so every figure through an SRAM is an
+  estimate.
+* The PDK's extraction rules hold one RC model, so a level's three SPEF files
+  carry the same parasitics. The top's are extracted once a corner and differ
+  only in how one net is split into nodes and in rounding, and the
+  partition's are copies of its one extraction.
+* The Liberty views are of ``func`` mode. Shift timing needs the netlists,
+  the SPEF and the ``shift`` constraints.
+* The Liberty views leave out path exceptions that end on a pin. The top's
+  bound on ``rst_quarter_n`` into the full-reset synchronizer is therefore
+  timed in the view as an ordinary path into a ``clk_core`` register, which
+  is tighter (setup 511 ps and hold 540 ps against ``clk_core`` at SS).
+* The LEF abstracts carry no antenna data, and there is no IR-drop or
+  electromigration view. The top's IR drop has not been measured.
+* The views of run ``handoff-1`` are not signed off. The top's open items
+  (shift-mode hold, the port buffers, the aspect ratio and four fast-corner
+  partition crossings) stand in ``signoff/pending``.
 
 Scan
 ----

@@ -228,3 +228,13 @@ beside this file.
      - n/a
      - n/a
      - offsets-1.rst
+   * - handoff-1
+     - both
+     - hand-off views of top-route-6 and port-route-d14
+     - +31.5 (top), -69.9 (partition)
+     - n/a
+     - +49.4 (top), -67.3 (top shift)
+     - n/a
+     - n/a
+     - n/a
+     - handoff-1.rst
