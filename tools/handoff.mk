@@ -97,6 +97,9 @@ $(HANDOFF)/manifest.sha256: $(HANDOFF_PORT_FILES) $(HANDOFF_TOP_FILES) FORCE
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_PORT_FILES) $(HANDOFF_TOP_FILES)); } > $@
 	@head -2 $@
 
+# One router session at a time, also under make -j.
+.NOTPARALLEL: $(HANDOFF)/manifest.sha256
+
 handoff: $(HANDOFF)/manifest.sha256
 
 clean-handoff:
