@@ -321,7 +321,8 @@ What the views leave out
   ``fakeram_256x128`` and ``fakeram_256x64`` as empty cells, to be replaced by
   the memories' own layout. Their timing is a typical-only model that serves
   every corner under a doubled derate, so every figure through an SRAM is an
-  estimate.
+  estimate. That model has no supply pins, so a timer that links
+  ``rob_top.pg.v`` warns that the SRAMs' ``VDD`` and ``VSS`` are not found.
 * The PDK's extraction rules hold one RC model, so a level's three SPEF files
   carry the same parasitics. The top's are extracted once a corner and differ
   only in how one net is split into nodes and in rounding, and the

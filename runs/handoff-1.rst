@@ -104,13 +104,21 @@ port with a BUFx4 and has hold positive there. The router warned that the
 timing models leave out the exceptions that end on a pin, which at the top is
 the bound on ``rst_quarter_n`` into the full-reset synchronizer.
 
+The views were then read by OpenROAD alone, without the router or the
+sign-off command. Both LEF abstracts and all six Liberty views load (2,696 and
+524 pins). The top's power-aware netlist links against the cell, SRAM and
+partition views, with a warning for the ``VDD`` and ``VSS`` pins of each of the
+ten SRAMs, whose Liberty view has no supply pins. With ``rob_top_slow.spef``
+and the shipped ``func`` SDC it times at +34.47 ps setup and +49.30 ps hold at
+SS, against +31.54 ps and +49.35 ps in the router.
+
 What was not checked
 --------------------
 
 * ``make handoff`` was not run from a clean checkout, since that rebuilds
   both levels from synthesis.
-* No view was read into another design. The abstracts and Liberty views were
-  not checked against the layouts, and the power-aware netlists were not
-  compared with the GDS.
+* No view was placed in another design. The abstracts and Liberty views were
+  not checked against the layouts, the partition's power-aware netlist was not
+  linked, and neither power-aware netlist was compared with the GDS.
 * The partition's Liberty views carry the fixed 119 ps ``clk_half`` offset
   they were written with, not the per-corner offset now committed.
