@@ -6,7 +6,8 @@ create_clock -name clk_half -period 2000 [get_ports clk_half]
 # which shrinks with the cell delays at the faster corners. It is given as source latency, not as a shifted
 # waveform, so that the timer pairs the edges as in the flat design (1119 ps from clk_core to clk_half at SS,
 # 881 ps back, and a true hold check at the shared edge). A session of one corner takes that corner's offset.
-# With both corners loaded, as in the layout flow, the offset spans the range of all three.
+# With both corners loaded, as in the layout flow, setup takes the SS offset and hold the FF one. As an early
+# and late range instead, the offset cost both checks of the clk_core to clk_half crossings 54 ps.
 set half_pin_offset {SS 119 TT 90 FF 65}
 if {[info exists ::SIGNOFF_CORNER]} {
     set ::timing_corner $::SIGNOFF_CORNER
@@ -14,8 +15,8 @@ if {[info exists ::SIGNOFF_CORNER]} {
 if {[info exists ::timing_corner]} {
     set_clock_latency -source [dict get $half_pin_offset $::timing_corner] [get_clocks clk_half]
 } else {
-    set_clock_latency -source -early [dict get $half_pin_offset FF] [get_clocks clk_half]
-    set_clock_latency -source -late [dict get $half_pin_offset SS] [get_clocks clk_half]
+    set_clock_latency -source -max [dict get $half_pin_offset SS] [get_clocks clk_half]
+    set_clock_latency -source -min [dict get $half_pin_offset FF] [get_clocks clk_half]
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
