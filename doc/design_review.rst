@@ -7,11 +7,12 @@ reported the faults that they could show. The fixes are now part of the
 design, as described in *Lobster-ROB specification* and
 *Lobster-ROB interface*.
 
-Each finding names the check that covers it. The testbench runs are the nine
+Each finding names the check that covers it. The testbench runs are the ten
 runs of the top testbench (``workload``, ``latency``, ``single_flow``,
-``errors``, ``ahb``, ``resets_alone``, ``resets_all``, ``div_sync`` and
-``saturation``), which all pass on the RTL (*Top testbench against mutants and
-coverage*). The message and pipeline models pass as given in *Protocol
+``errors``, ``ahb``, ``resets_alone``, ``resets_all``, ``div_sync``,
+``saturation`` and ``overrun``), which all pass on the RTL (*Top testbench
+against mutants and coverage*, and *Words sent without a credit into a full FIFO*
+for ``overrun``). The message and pipeline models pass as given in *Protocol
 models*. The divider simulation is the four-state simulation of the clock unit
 alone, and it passes.
 
@@ -247,6 +248,6 @@ resets. Each held against the plan, and each is fixed in the design.
      - ``errors`` run (framing errors and a write sent without credits, with
        a draining FIFO) and
        ``saturation`` run (cut writes that fill the FIFOs, every slot freed),
-       with the same credit check. No run yet sends a word without a credit
-       into a full FIFO.
-     - fixed, passes; overrun open
+       with the same credit check, and the ``overrun`` run (words sent with
+       no credit left into a full FIFO, run ``bench-overflow-1``).
+     - fixed, passes
