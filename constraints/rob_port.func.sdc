@@ -91,11 +91,12 @@ set_input_delay {*}$core -min 0 $broadcast_inputs
 
 # SCAN PORTS
 # scan_en is static in functional operation, and is timed only so that its tree is bounded and buffered.
-# It is referred to clk_half, which clocks most of its flops, so the flops on clk_core see it as a
-# slow-to-fast level with the offset in its favour for hold. The top drives it from the west pin across the
-# die, so the far partition sees it up to about 520 ps after its mean clk_half arrival at SS.
-set_input_delay {*}$half -max 600 [get_ports scan_en]
-set_input_delay {*}$half -min 0 [get_ports scan_en]
+# The top drives it from its west pin across the die, so the far partition sees it about 580 ps after its mean
+# clk_core arrival at SS. Its late edge is budgeted against clk_core, whose flops have the shortest window
+# after it. Its early edge is budgeted against clk_half, so that the clk_half flops see no hold check at the
+# edge that they share with clk_core.
+set_input_delay {*}$core -max 700 [get_ports scan_en]
+set_input_delay {*}$half -min 0 -add_delay [get_ports scan_en]
 
 # Chain 0 holds the clk_core flops and chain 1 the clk_half flops. Their ends keep a budget on that clock,
 # since the SI pins are live whenever scan_en is free.

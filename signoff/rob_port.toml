@@ -57,6 +57,12 @@ name = ["egr_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.9]
 
+# The top distributes scan_en from its west pin across the die (see the constraints).
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
 [[timing.port]]
 name = ["st_sel*"]
 modes = ["func"]
