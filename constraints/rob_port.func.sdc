@@ -6,18 +6,17 @@ create_clock -name clk_half -period 2000 [get_ports clk_half]
 # which shrinks with the cell delays at the faster corners. It is given as source latency, not as a shifted
 # waveform, so that the timer pairs the edges as in the flat design (1119 ps from clk_core to clk_half at SS,
 # 881 ps back, and a true hold check at the shared edge). A session of one corner takes that corner's offset.
-# With both corners loaded, as in the layout flow, setup takes the SS offset and hold the FF one. As an early
-# and late range instead, the offset cost both checks of the clk_core to clk_half crossings 54 ps.
+# With both corners loaded, as in the layout flow, the SS offset stands and the clk_half to clk_core hold
+# checks get the 54 ps by which the FF offset is smaller as uncertainty. As an early and late range, the
+# offset cost both checks of every clk_core to clk_half crossing 54 ps.
 set half_pin_offset {SS 119 TT 90 FF 65}
 if {[info exists ::SIGNOFF_CORNER]} {
     set ::timing_corner $::SIGNOFF_CORNER
 }
-if {[info exists ::timing_corner]} {
-    set_clock_latency -source [dict get $half_pin_offset $::timing_corner] [get_clocks clk_half]
-} else {
-    set_clock_latency -source -max [dict get $half_pin_offset SS] [get_clocks clk_half]
-    set_clock_latency -source -min [dict get $half_pin_offset FF] [get_clocks clk_half]
-}
+set flow_session [expr {![info exists ::timing_corner]}]
+set offset_corner [expr {$flow_session ? "SS" : $::timing_corner}]
+set_clock_latency -source [dict get $half_pin_offset $offset_corner] [get_clocks clk_half]
+set offset_hold [expr {$flow_session ? [dict get $half_pin_offset SS] - [dict get $half_pin_offset FF] : 0}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -36,7 +35,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_half]
 set_clock_uncertainty -setup 140 -from [get_clocks clk_core] -to [get_clocks clk_half]
 set_clock_uncertainty -setup 110 -from [get_clocks clk_half] -to [get_clocks clk_core]
 set_clock_uncertainty -hold 90 -from [get_clocks clk_core] -to [get_clocks clk_half]
-set_clock_uncertainty -hold 90 -from [get_clocks clk_half] -to [get_clocks clk_core]
+set_clock_uncertainty -hold [expr {90 + $offset_hold}] -from [get_clocks clk_half] -to [get_clocks clk_core]
 
 # MODE
 # In functional mode the top's clock muxes pass the PLL clocks to both clock pins.
@@ -91,12 +90,11 @@ set_input_delay {*}$core -min 0 $broadcast_inputs
 
 # SCAN PORTS
 # scan_en is static in functional operation, and is timed only so that its tree is bounded and buffered.
-# The top drives it from its west pin across the die, so the far partition sees it about 580 ps after its mean
-# clk_core arrival at SS. Its late edge is budgeted against clk_core, whose flops have the shortest window
-# after it. Its early edge is budgeted against clk_half, so that the clk_half flops see no hold check at the
-# edge that they share with clk_core.
-set_input_delay {*}$core -max 700 [get_ports scan_en]
-set_input_delay {*}$half -min 0 -add_delay [get_ports scan_en]
+# It is referred to clk_half, which clocks most of its flops, so the flops on clk_core see it as a
+# slow-to-fast level with the offset in its favour for hold. The top drives it from its west pin across the
+# die, and the farthest partition saw it 456 ps after its mean clk_half arrival at SS.
+set_input_delay {*}$half -max 500 [get_ports scan_en]
+set_input_delay {*}$half -min 0 [get_ports scan_en]
 
 # Chain 0 holds the clk_core flops and chain 1 the clk_half flops. Their ends keep a budget on that clock,
 # since the SI pins are live whenever scan_en is free.

@@ -61,7 +61,7 @@ output_ns = [0.0, 0.9]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["st_sel*"]

@@ -68,14 +68,13 @@ set placement_density 0.62
 # CLOCK TREE
 # The partition's own trees have 150 ps of insertion and 50 ps of skew in the budget, and the skew bound
 # keeps 10 ps of that for routing. The buffers are LVT because clk_half, with 3,340 sinks, took 190 ps on
-# RVT ones. With both corners loaded the SDC gives clk_half a source latency of 119 ps for setup and 65 ps for
-# hold, which the tree balance reads as their midpoint.
+# RVT ones. clk_half reaches its pin 119 ps after clk_core at SS, as the SDC's source latency gives it.
 set clock_layer M5
 set clock_routing_layers M4-M6
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 40
-set clock_pin_offset 92
+set clock_pin_offset 119
 set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_buffer_limit 8
 
