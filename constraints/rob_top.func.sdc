@@ -14,6 +14,15 @@ create_generated_clock -name clk_quarter -source [get_ports clk_core] -divide_by
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} else {
+    # Before the tree, every sink carries the insertion delay that the tree is built to: the register
+    # targets, the partition pins' targets less the partitions' own trees, and the dividers' early branch.
+    # Placement then times the paths that the tree will give.
+    set_clock_latency 595 [get_clocks clk_core]
+    set_clock_latency 714 [get_clocks {clk_half clk_quarter}]
+    set_clock_latency 461 [get_pins u_port*/clk_core]
+    set_clock_latency 583 [get_pins u_port*/clk_half]
+    set_clock_latency 210 [get_pins -of_objects [get_cells u_clock.u_div_*] -filter "direction == input && name == CLK"]
 }
 
 # UNCERTAINTY

@@ -50,8 +50,9 @@ $(eval $(call top_stage,pins,$(TOP_OUT)/macros.odb))
 $(eval $(call top_stage,power,$(TOP_OUT)/pins.odb))
 $(eval $(call top_stage,place,$(TOP_OUT)/power.odb,$(TOP_FLOW)/stitch.tcl))
 
-# The stages from the clock tree on load both corners, the clock procedures and the router's own settings.
-TOP_LATE_SETUP := $(TOP_FLOW)/clocks.tcl $(PNR_SETTINGS)
+# The stages from the clock tree on load both corners, both modes, the clock procedures and the router's own
+# settings.
+TOP_LATE_SETUP := $(TOP_FLOW)/clocks.tcl constraints/rob_top.shift.sdc $(PNR_SETTINGS)
 $(eval $(call top_stage,cts,$(TOP_OUT)/place.odb,$(TOP_LATE_SETUP)))
 $(eval $(call top_stage,route,$(TOP_OUT)/cts.odb,$(TOP_LATE_SETUP)))
 $(eval $(call top_stage,final,$(TOP_OUT)/route.odb,$(TOP_LATE_SETUP)))

@@ -172,3 +172,16 @@ proc report_stage_timing {} {
     report_tns
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Adds shift mode as two more scenes beside func, so that a repair sees both modes. In shift the divided trees
+# skip the dividers and clock their registers up to 170 ps before the clk_core registers. The first set_mode
+# drops the constraints read so far, so func is read again.
+proc read_shift_mode {} {
+    set_mode func
+    read_sdc constraints/rob_top.func.sdc
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty [concat [cell_libs SS] $::sram_libs [list $::port_slow_lib]]
+    define_scene shift_fast -mode shift -liberty [concat [cell_libs FF] $::sram_libs [list $::port_fast_lib]]
+    read_sdc constraints/rob_top.shift.sdc
+    set_mode func
+}

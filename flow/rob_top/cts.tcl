@@ -123,6 +123,12 @@ report_tns
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# SHIFT HOLD
+# Hold is repaired again with the shift scenes loaded. The func scenes stay, so that their setup is kept.
+read_shift_mode
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+
 # LEGAL PLACEMENT
 detailed_placement
 check_placement

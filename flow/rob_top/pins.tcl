@@ -43,10 +43,11 @@ set_io_pin_constraint -region top:[expr {$middle - $delivery_width / 2}]-[expr {
     -pin_names [port_names {dlv_* ack_*}]
 
 # WEST EDGE
-# AHB-Lite in the upper half beside its registers, the clock at the height of the clock unit, and the sync,
+# AHB-Lite above the clock unit beside its registers, the clock at the height of the clock unit, and the sync,
 # reset and scan pins below it. rst_quarter_n goes with the bus, because it gates the bus outputs within the
 # bus budgets.
-set clock_y [expr {$die_height / 2}]
+set clock_box [lindex [[$block findRegion clock] getBoundaries] 0]
+set clock_y [expr {([ord::dbu_to_microns [$clock_box yMin]] + [ord::dbu_to_microns [$clock_box yMax]]) / 2}]
 set_io_pin_constraint -region left:[expr {$clock_y + 10}]-[expr {$die_height - 5}] \
     -pin_names [port_names {ahb_* rst_quarter_n}]
 set_io_pin_constraint -region left:[expr {$clock_y - 3}]-[expr {$clock_y + 3}] -pin_names {clk_core scan_clk}

@@ -10,6 +10,52 @@ read_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# PORT BUFFERS
+# A port that meets the top's own logic gets a buffer of its own beside its pin. A port that reaches only
+# partition pins is buffered inside the partition. The buffers are kept through the repairs. The scan ports
+# are buffered once their chains are stitched.
+proc buffer_ports_to_logic {skip} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match $skip $name]} continue
+        if {[string match port_net_* [$net getName]]} continue
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            if {[string match port_buffer_* [[$iterm getInst] getName]]} { set logic 0; break }
+            set logic 1
+        }
+        if {!$logic} continue
+        set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+        set master [[ord::get_db] findMaster [expr {$output ? $::output_port_buffer : $::input_port_buffer}]]
+        set suffix [regsub -all {[][]} $name _]
+        set buffer [odb::dbInst_create $block $master port_buffer_$suffix]
+        set inner [odb::dbNet_create $block port_net_$suffix]
+        if {$output} {
+            $bterm connect $inner
+        } else {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        set pin [$bterm getBBox]
+        $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr count
+    }
+    global_connect
+    puts "port buffers: $count"
+}
+buffer_ports_to_logic scan_*
+
 # FIRST PLACEMENT
 # Placement also spreads cells where routes crowd, because every east-west route of the crossbar crosses the
 # centre of the SRAM band.
@@ -17,6 +63,7 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 
 # SCAN CHAINS
 stitch_top_chains $scan_chain_count $scan_band_rows
+buffer_ports_to_logic {}
 
 # PLACEMENT WITH THE CHAINS
 global_placement -incremental -timing_driven -routability_driven -density $place_density -skip_io

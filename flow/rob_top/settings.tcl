@@ -75,11 +75,11 @@ proc read_corner_views {database} {
 set site asap7sc7p5t
 set row_height 0.270
 set macro_grid 0.432               ;# common multiple of the site width and the M5 pitch
-set utilization 0.52
+set die_area_budget 116600         ;# the outline's goal of 117,000 um2, less rounding to the grids
 set core_margin 1.08
 set south_strip_rows 8
-set port_channel 10.0              ;# at most 12 um between partitions
-set port_to_band 40.50             ;# crossbar stages, the clock unit, and east-west routes on every layer
+set port_channel 5.4               ;# at most 12 um between partitions
+set port_row_end 1.08
 set band_north_margin 2.16
 set bank_height 84.0
 
@@ -92,12 +92,19 @@ set band_order {
     *u_bank_g1w0* MY  *u_bank_g1w1* R0  *u_bank_g1w2* MY  *u_bank_g1w3* R0
 }
 set pair_channel 16.2              ;# bank-side registers of two banks, rows of at least 14 um
-set centre_channel 48.384          ;# head scan, delivery and acks, and the routes between them and the north pins
+set centre_channel 75.6            ;# clock unit, slot tables, claim and head scan below, delivery and acks above
 set back_gap 2.16                  ;# between the blank edges of neighbouring pairs
 set macro_halo 1.08
 
 # CLOCK UNIT
 set clock_unit_size {24.0 8.1}
+
+# REGIONS
+# Registers are fenced by function, each region sized from its cells' area at this density. Logic whose
+# loads all lie in one region joins it, except the bank selects, which stay free to sit where the port
+# buses meet.
+set region_density 0.60
+set bank_strip_width 2.16
 
 # PINS
 set pin_layer_vertical M5
@@ -114,6 +121,8 @@ set m7_pitch 8.64
 
 # PLACEMENT
 set place_density 0.45
+set input_port_buffer BUFx2_ASAP7_75t_R
+set output_port_buffer BUFx4f_ASAP7_75t_R
 
 # SCAN
 # Each plain flop is replaced by the scan flop of the same drive and Vt. Chains are cut by location into one
