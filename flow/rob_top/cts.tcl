@@ -89,6 +89,10 @@ detailed_placement
 # INSERTION DELAY
 # The trees are as short as the builder can make them. Buffers at the root of each branch then bring its mean
 # arrival at SS to the target, the dividers' branch aside.
+# The planned latencies that the constraints give before the tree would stay on their pins.
+unset_clock_latency [all_clocks]
+unset_clock_latency [get_pins {u_port*/clk_core u_port*/clk_half}]
+unset_clock_latency [get_pins -of_objects [get_cells u_clock.u_div_*] -filter "direction == input && name == CLK"]
 set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement

@@ -76,9 +76,9 @@ tapcell -distance 25 \
 # REGIONS
 # Registers are fenced where their data enter and leave: each port's transport registers above its partition,
 # its queue at the foot of the band, each bank's input registers along its SRAM's write pins, the slot tables,
-# claim and head scan between the address banks, delivery and acks above them below the north pins. The clock
-# unit and the AHB registers sit on the die's centre line in the band, off the channel that the crossbar's
-# east-west routes cross.
+# claim and head scan between the address banks, delivery and acks above them below the north pins, the AHB
+# registers at the west pins. The clock unit sits on the die's centre line just above the partitions, below
+# the east-west routes that the crossbar's queues send along the foot of the band.
 set dbu [$block getDbUnitsPerMicron]
 set port_top [expr {$port_y + $port_height}]
 set band_top [expr {$band_y + $bank_height}]
@@ -238,7 +238,7 @@ set slot_margin [expr {2 * $macro_halo + $bank_strip_width}]
 set slot_width [expr {$centre_east - $centre_west - 2 * $slot_margin}]
 lassign $clock_unit_size clock_width clock_height
 set centre_x [expr {($centre_west + $centre_east) / 2}]
-set slot_y [expr {$band_y + $clock_height + 2 * $macro_halo}]
+set slot_y [expr {$band_y + $macro_halo}]
 fence slots [expr {$centre_west + $slot_margin}] $slot_y $slot_width [fence_height slots $slot_width]
 
 set delivery_west [lindex [dict get $sram_x $west_sram] 0]
@@ -246,13 +246,16 @@ set delivery_width [expr {$centre_east + $sram_width - $delivery_west}]
 set delivery_height [fence_height delivery $delivery_width]
 fence delivery $delivery_west [expr {$band_top - $delivery_height}] $delivery_width $delivery_height
 
-# The clock unit, on the centre line at the foot of the band, below the slot tables
-fence clock [expr {$centre_x - $clock_width / 2}] [expr {$band_y + $macro_halo}] $clock_width $clock_height
+# The clock unit, on the centre line low in the channel, just above the partitions' clock pins. At the foot
+# of the band its divided branch reached the partition pins 45 ps after their target.
+set clock_y [expr {$port_top + 4 * $macro_halo}]
+fence clock [expr {$centre_x - $clock_width / 2}] $clock_y $clock_width $clock_height
 
-# AHB registers, beside the clock unit. Their reset comes from its synchronizer with one core period to cross
-# to clk_quarter, and took 1.3 ns to reach the west pins, where the bus inputs have most of a clk_quarter period.
+# AHB registers, at the west pins. The bus reset gates hreadyout and hresp on their way from one west pin to
+# another, and with the registers on the centre line that path took 690 ps of the 480 ps that the bus budgets
+# leave it.
 set ahb_width 10.8
-fence ahb [expr {$centre_x + $clock_width / 2 + $macro_halo}] [expr {$band_y + $macro_halo}] $ahb_width [fence_height ahb $ahb_width]
+fence ahb [expr {$core_x + $macro_halo}] [expr {$band_y + $bank_height / 2}] $ahb_width [fence_height ahb $ahb_width]
 
 set boxes {}
 foreach region [$block getRegions] {

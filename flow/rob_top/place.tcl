@@ -13,7 +13,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # PORT BUFFERS
 # A port that meets the top's own logic gets a buffer of its own beside its pin. A port that reaches only
 # partition pins is buffered inside the partition. The buffers are kept through the repairs. The scan ports
-# are buffered once their chains are stitched.
+# are buffered once their chains are stitched. The clock ports get the root buffers of their trees instead, as
+# a buffer here would leave an unbuffered wire to the clock unit, out of reach of the tree builder.
 proc buffer_ports_to_logic {skip} {
     set block [ord::get_db_block]
     set count 0
@@ -21,6 +22,7 @@ proc buffer_ports_to_logic {skip} {
         set net [$bterm getNet]
         set name [$bterm getName]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match $skip $name]} continue
+        if {$name in {clk_core scan_clk}} continue
         if {[string match port_net_* [$net getName]]} continue
         set logic 0
         foreach iterm [$net getITerms] {
@@ -71,6 +73,21 @@ estimate_parasitics -placement
 puts "global placement:"
 report_worst_slack -max
 report_tns
+
+# Placement pulls the port buffers toward their logic, so they go back beside their pins for legalization.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match port_buffer_* [$inst getName]]} continue
+    set bterm [lindex [[[$inst findITerm A] getNet] getBTerms] 0]
+    if {$bterm eq ""} {
+        set bterm [lindex [[[$inst findITerm Y] getNet] getBTerms] 0]
+    }
+    set pin [$bterm getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+}
 
 # DESIGN REPAIR
 # Slew, capacitance and fanout are repaired before the paths are judged, because the netlist comes from

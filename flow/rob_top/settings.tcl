@@ -92,7 +92,7 @@ set band_order {
     *u_bank_g1w0* MY  *u_bank_g1w1* R0  *u_bank_g1w2* MY  *u_bank_g1w3* R0
 }
 set pair_channel 16.2              ;# bank-side registers of two banks, rows of at least 14 um
-set centre_channel 75.6            ;# clock unit, slot tables, claim and head scan below, delivery and acks above
+set centre_channel 75.6            ;# slot tables, claim and head scan below, delivery and acks above
 set back_gap 2.16                  ;# between the blank edges of neighbouring pairs
 set macro_halo 1.08
 
@@ -104,7 +104,7 @@ set clock_unit_size {24.0 8.1}
 # loads all lie in one region joins it, except the bank selects, which stay free to sit where the port
 # buses meet.
 set region_density 0.60
-set bank_strip_width 2.16
+set bank_strip_width 2.916            ;# two scan flops side by side
 
 # PINS
 set pin_layer_vertical M5
