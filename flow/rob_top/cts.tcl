@@ -89,6 +89,10 @@ detailed_placement
 # INSERTION DELAY
 # The trees are as short as the builder can make them. Buffers at the root of each branch then bring its mean
 # arrival at SS to the target, the dividers' branch aside.
+# The planned latencies that the constraints give before the tree would stay on their pins.
+unset_clock_latency [all_clocks]
+unset_clock_latency [get_pins {u_port*/clk_core u_port*/clk_half}]
+unset_clock_latency [get_pins -of_objects [get_cells u_clock.u_div_*] -filter "direction == input && name == CLK"]
 set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
@@ -121,6 +125,12 @@ report_tns
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT HOLD
+# Hold is repaired again with the shift scenes loaded. The func scenes stay, so that their setup is kept.
+read_shift_mode
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGAL PLACEMENT
