@@ -4,9 +4,9 @@
 set utilization_targets {rob_port 54.0 rob_top 52.0}
 set utilization_tolerance 1.5
 set port_clock_window_pct 5.0      ;# clock pins within this share of the width from the middle of the north edge
-set south_strip_max 5.4            ;# 20 rows between the core's south edge and the partitions
-set port_channel_max 12.0
-set delivery_window_share 0.5      ;# dlv and ack pins over the middle half of the SRAM band
+set south_strip_max 2.16           ;# 8 rows for the link pins' port buffers below the partitions
+set port_channel_max 12.0          ;# gap between neighbouring partitions, not their pitch
+set band_north_max 2.7             ;# 10 rows between the SRAM band and the core's north edge
 
 set failures 0
 
@@ -36,7 +36,7 @@ set def_file [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : ""}]
 set default_settings [dict get {rob_port flow/rob_port/config.tcl rob_top flow/rob_top/settings.tcl} $level]
 set settings_file [expr {[info exists env(CHECK_SETTINGS)] ? $env(CHECK_SETTINGS) : $default_settings}]
 set limits_file [expr {[info exists env(CHECK_LIMITS)] ? $env(CHECK_LIMITS) : "signoff/$level.limits.toml"}]
-set all_items {utilization keepouts pins macros layers scan}
+set all_items {utilization outline keepouts pins macros layers scan}
 set items [expr {[info exists env(CHECK_ITEMS)] && $env(CHECK_ITEMS) ne "" ? $env(CHECK_ITEMS) : $all_items}]
 foreach item $items {
     if {$item ni $all_items} {
@@ -109,7 +109,8 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# Counted as sign-off counts it: cells, taps and macros over the core. Fill does not count.
+# Counted as sign-off counts it: cells, taps and macros over the core. Fill does not count. The top's die is
+# sized from its area budget, so it has no utilization setting and only the measured figure is compared.
 proc check_utilization {} {
     global block level utilization_targets utilization_tolerance core_west core_south core_east core_north
     set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
@@ -129,13 +130,142 @@ proc check_utilization {} {
     }
     set figure [expr {100.0 * $used / $core_area}]
     set target [dict get $utilization_targets $level]
-    set planned [expr {100.0 * [setting utilization]}]
-    set text [format "%.1f%% of a %.0f um2 core (%d instances), target %.0f%% within %.1f points, flow setting %.0f%%" \
-        $figure $core_area $cells $target $utilization_tolerance $planned]
-    if {abs($figure - $target) <= $utilization_tolerance && abs($planned - $target) < 0.05} {
+    set text [format "%.1f%% of a %.0f um2 core (%d instances), target %.0f%% within %.1f points" \
+        $figure $core_area $cells $target $utilization_tolerance]
+    set pass [expr {abs($figure - $target) <= $utilization_tolerance}]
+    if {$level eq "rob_top"} {
+        append text ", measured figure only, as the top has no utilization setting"
+    } else {
+        set planned [expr {100.0 * [setting utilization]}]
+        append text [format ", flow setting %.0f%%" $planned]
+        set pass [expr {$pass && abs($planned - $target) < 0.05}]
+    }
+    if {$pass} {
         report PASS utilization $text
     } else {
         report FAIL utilization $text
+    }
+}
+
+# OUTLINE
+# The die is held to the outline goals of the locked limits: its area and, where a goal is given, its width
+# over its height. A [[goal]] table is read as lines of key = number or key = "text" up to the next table.
+proc read_goals {} {
+    global limits_file
+    if {[catch {open $limits_file} channel]} {
+        error "cannot read $limits_file"
+    }
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set goals {}
+    set in_goal 0
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[regexp {^\s*\[} $line]} {
+            if {$in_goal} {
+                lappend goals $goal
+            }
+            set in_goal [regexp {^\s*\[\[goal\]\]\s*(#.*)?$} $line]
+            set goal {}
+            continue
+        }
+        if {!$in_goal || [regexp {^\s*(#.*)?$} $line]} {
+            continue
+        }
+        if {[regexp {^\s*(\w+)\s*=\s*"([^"]*)"\s*(#.*)?$} $line -> key value]
+                || [regexp {^\s*(\w+)\s*=\s*([-+0-9._eE]+)\s*(#.*)?$} $line -> key value]} {
+            dict set goal $key $value
+        } else {
+            error "line $number of $limits_file, in a goal table, is not understood: [string trim $line]"
+        }
+    }
+    if {$in_goal} {
+        lappend goals $goal
+    }
+    return $goals
+}
+
+# Min and max of one goal, each empty where the goal has none, or nothing where the figure has no goal
+proc goal_bounds {goals figure} {
+    global limits_file
+    set found [lmap goal $goals {
+        if {![dict exists $goal figure] || [dict get $goal figure] ne $figure} continue
+        set goal
+    }]
+    if {[llength $found] == 0} {
+        return ""
+    }
+    if {[llength $found] > 1} {
+        error "$limits_file has [llength $found] $figure goals"
+    }
+    set goal [lindex $found 0]
+    set bounds {}
+    foreach key {min max} {
+        set value ""
+        if {[dict exists $goal $key]} {
+            set value [string map {_ {}} [dict get $goal $key]]
+            if {![string is double -strict $value]} {
+                error "the $figure goal in $limits_file has $key '$value', which is not a number"
+            }
+        }
+        lappend bounds $value
+    }
+    if {[lindex $bounds 0] eq "" && [lindex $bounds 1] eq ""} {
+        error "the $figure goal in $limits_file gives neither min nor max"
+    }
+    return $bounds
+}
+
+proc within {value bounds} {
+    lassign $bounds low high
+    expr {($low eq "" || $value >= $low) && ($high eq "" || $value <= $high)}
+}
+
+proc bounds_text {bounds} {
+    lassign $bounds low high
+    if {$low eq ""} {
+        return "at most $high"
+    }
+    if {$high eq ""} {
+        return "at least $low"
+    }
+    return "$low to $high"
+}
+
+proc check_outline {} {
+    global level limits_file die_west die_south die_east die_north
+    set goals [read_goals]
+    set width [expr {$die_east - $die_west}]
+    set height [expr {$die_north - $die_south}]
+
+    foreach goal $goals {
+        if {[dict exists $goal figure] && [dict get $goal figure] eq "die_aspect" && [dict exists $goal value]
+                && [dict get $goal value] ne "die_width_um / die_height_um"} {
+            error "the die_aspect goal in $limits_file is [dict get $goal value], not die_width_um / die_height_um"
+        }
+    }
+    set aspect_bounds [goal_bounds $goals die_aspect]
+
+    set area [expr {$width * $height}]
+    set bounds [goal_bounds $goals die_area_um2]
+    if {$bounds eq ""} {
+        report FAIL outline "$limits_file has no die_area_um2 goal"
+    } else {
+        set text [format "die %.2f x %.2f um, %.0f um2, goal die_area_um2 %s" $width $height $area [bounds_text $bounds]]
+        if {$aspect_bounds eq ""} {
+            append text ", no die_aspect goal"
+        }
+        report [expr {[within $area $bounds] ? "PASS" : "FAIL"}] outline $text
+    }
+
+    # The top's limits must give the aspect, which the specification sets at about 3:1.
+    set aspect [expr {$width / $height}]
+    if {$aspect_bounds eq "" && $level eq "rob_top"} {
+        report FAIL outline "$limits_file has no die_aspect goal"
+    } elseif {$aspect_bounds ne ""} {
+        set text [format "width over height %.3f, goal die_aspect %s" $aspect [bounds_text $aspect_bounds]]
+        report [expr {[within $aspect $aspect_bounds] ? "PASS" : "FAIL"}] outline $text
     }
 }
 
@@ -282,7 +412,7 @@ proc check_pin_rules {rules} {
 }
 
 proc check_pins {} {
-    global level macros die_west die_east port_clock_window_pct delivery_window_share
+    global level macros die_west die_east port_clock_window_pct
     if {$level eq "rob_port"} {
         set middle [expr {($die_west + $die_east) / 2.0}]
         set window [expr {($die_east - $die_west) * $port_clock_window_pct / 100.0}]
@@ -294,31 +424,32 @@ proc check_pins {} {
         return
     }
 
-    # Partition spans and the SRAM band, as placed
+    # Partition spans and the address banks, as placed
     set rules {}
-    set band_west {}
-    set band_east {}
+    set centre_west {}
+    set centre_east {}
     foreach macro $macros {
         lassign [box_um [$macro getBBox]] x0 y0 x1 y1
-        if {[[$macro getMaster] getName] eq "rob_port"} {
+        set master [[$macro getMaster] getName]
+        if {$master eq "rob_port"} {
             if {![regexp {u_port(\d+)$} [$macro getName] -> n]} {
                 error "partition [$macro getName] has no port number"
             }
             lappend rules [list "port $n south" [list lnk${n}_* egr${n}_out*] south [list $x0 $x1]]
             lappend rules [list "port $n north" [list egr${n}_in*] north [list $x0 $x1]]
-        } else {
-            lappend band_west $x0
-            lappend band_east $x1
+        } elseif {$master eq "fakeram_256x64"} {
+            lappend centre_west $x0
+            lappend centre_east $x1
         }
     }
-    if {[llength $band_west] == 0} {
-        error "no SRAMs to place the delivery pins against"
+
+    # Delivery and acks above the centre of the band, between the outer edges of the address banks, where
+    # their registers are fenced
+    if {[llength $centre_west] != 2} {
+        error "[llength $centre_west] address banks to place the delivery pins against, where the top has two"
     }
-    set band_west [tcl::mathfunc::min {*}$band_west]
-    set band_east [tcl::mathfunc::max {*}$band_east]
-    set middle [expr {($band_west + $band_east) / 2.0}]
-    set half [expr {($band_east - $band_west) * $delivery_window_share / 2.0}]
-    lappend rules [list "delivery and acks" {dlv_* ack_*} north [list [expr {$middle - $half}] [expr {$middle + $half}]]]
+    set centre [list [tcl::mathfunc::min {*}$centre_west] [tcl::mathfunc::max {*}$centre_east]]
+    lappend rules [list "delivery and acks" {dlv_* ack_*} north $centre]
     lappend rules [list "AHB-Lite" {ahb_*} west {}]
     lappend rules [list "clocks, sync, resets, test, scan" {clk_core scan_clk div_sync rst_* test_mode scan_*} west {}]
     check_pin_rules $rules
@@ -342,7 +473,7 @@ proc pin_side {inst} {
 }
 
 proc check_macros {} {
-    global block level macros core_south south_strip_max port_channel_max
+    global block level macros core_south core_north south_strip_max port_channel_max band_north_max
     if {$level eq "rob_port"} {
         report PASS macros "the partition has no macros"
         return
@@ -373,6 +504,20 @@ proc check_macros {} {
         report FAIL macros "SRAMs turned by 90 degrees: $turned"
     } else {
         report PASS macros "ten SRAMs, none turned by 90 degrees"
+    }
+
+    # Band along the north edge
+    if {[llength $srams] > 0} {
+        set feet [lsort -unique [lmap sram $srams { format %.3f [um [[$sram getBBox] yMin]] }]]
+        set band_top [tcl::mathfunc::max {*}[lmap sram $srams { um [[$sram getBBox] yMax] }]]
+        set margin [expr {$core_north - $band_top}]
+        set text [format "SRAM band with its foot at y %s um and its top %.2f um below the core's north edge (at most %.2f)" \
+            [join $feet {, }] $margin $band_north_max]
+        if {[llength $feet] == 1 && $margin >= 0 && $margin <= $band_north_max + 0.001} {
+            report PASS macros $text
+        } else {
+            report FAIL macros $text
+        }
     }
 
     # Walking west to east, each east-facing SRAM must be followed by a west-facing one across a channel.
@@ -425,7 +570,7 @@ proc check_macros {} {
         if {[$port getOrient] ne "R0"} {
             lappend problems "u_port$n in [$port getOrient]"
         }
-        if {$y0 - $core_south > $south_strip_max} {
+        if {$y0 - $core_south > $south_strip_max + 0.001} {
             lappend problems [format "u_port%d %.2f um above the core's south edge" $n [expr {$y0 - $core_south}]]
         }
         if {$previous ne ""} {
@@ -441,7 +586,9 @@ proc check_macros {} {
         }
         set previous [list $x0 $y0 $x1 $y1]
     }
-    set text "eight partitions in port order west to east, channels $channels um (at most $port_channel_max)"
+    set strip [expr {[um [[[lindex $row 0 1] getBBox] yMin]] - $core_south}]
+    set text [format "eight partitions in port order west to east, %.2f um above the core (at most %.2f), channels %s um (at most %.1f)" \
+        $strip $south_strip_max $channels $port_channel_max]
     if {[llength $problems] > 0} {
         report FAIL macros "partitions: [join $problems {, }]"
     } else {
