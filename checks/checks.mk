@@ -1,6 +1,6 @@
 .PHONY: checks check-floorplan-port check-floorplan-top check-slvt check-slvt-port check-slvt-top \
         check-control-x check-flat-timing check-clocks check-scan-shift check-scan-shift-port \
-        check-scan-shift-top signoff-checks check-faults
+        check-scan-shift-top signoff-checks check-faults check-faults-floorplan
 
 CHECKS_OUT := $(BUILD)/checks
 FAULTS_OUT := $(CHECKS_OUT)/faults
@@ -15,7 +15,7 @@ CHECK_TOP_DEF ?= $(BUILD)/rob_top/place.def
 CHECK_TOP_START_DB ?= $(BUILD)/rob_top/macros.odb
 CHECK_TOP_START_DEF := $(CHECKS_OUT)/rob_top.start.def
 CHECK_PORT_NETLIST ?= $(BUILD)/rob_port/synth/rob_port.v
-LAYOUT_ITEMS := keepouts pins macros layers scan
+LAYOUT_ITEMS := outline keepouts pins macros layers scan
 
 # $(1) level, $(2) DEF, $(3) items
 floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_ITEMS="$(3)" openroad -no_init -exit checks/floorplan.tcl
@@ -212,8 +212,10 @@ endef
 FAULT_CONTROL_X := $(FAULTS_OUT)/control_x
 FAULT_PORT_LAYOUT = $(call floorplan_check,rob_port,$(FAULTS_OUT)/rob_port.def,$(LAYOUT_ITEMS))
 FAULT_PORT_SETTINGS = CHECK_SETTINGS=tests/cases/faults/port_settings.tcl $(call floorplan_check,rob_port,$(CHECK_PORT_START_DEF),utilization layers)
+FAULT_PORT_GOAL = CHECK_LIMITS=tests/cases/faults/port_goal.toml $(call floorplan_check,rob_port,$(CHECK_PORT_START_DEF),outline)
 FAULT_TOP_LAYOUT = $(call floorplan_check,rob_top,$(FAULTS_OUT)/rob_top.def,keepouts pins macros)
-FAULT_TOP_SETTINGS = CHECK_SETTINGS=tests/cases/faults/top_settings.tcl $(call floorplan_check,rob_top,$(CHECK_TOP_START_DEF),utilization layers)
+FAULT_TOP_OUTLINE = $(call floorplan_check,rob_top,$(FAULTS_OUT)/rob_top.outline.def,outline)
+FAULT_TOP_SETTINGS = CHECK_SETTINGS=tests/cases/faults/top_settings.tcl $(call floorplan_check,rob_top,$(CHECK_TOP_START_DEF),layers)
 
 FAULT_FLAT = $(call routed_setup,rob_port,func,fast) CHECK_SDC=$(FAULTS_OUT)/late_half.sdc \
 	$(call check_session,checks/flat_timing.tcl)
@@ -225,17 +227,25 @@ FAULT_SCAN = { $(call routed_setup,rob_port,netlist,slow) CHECK_PORT_NETLIST=$(F
 	CHECK_CHAINS=$(FAULTS_OUT)/scan_enable.chains $(call check_session,checks/scan_chains.tcl) && \
 	$(call scan_shift_sim,-f $(FAULTS_OUT)/scan_enable.f -f $(FAULTS_OUT)/scan_enable.chains); }
 
-check-faults: $(CHECK_PORT_DEF) $(CHECK_PORT_START_DEF) $(CHECK_TOP_DEF) $(CHECK_TOP_START_DEF) \
-        $(CHECK_PORT_NETLIST) checks/control_x.sv $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF) $(SCAN_OUT)/cells.f
+# The floorplan check's bad inputs run first, and alone as their own target.
+check-faults-floorplan: $(CHECK_PORT_DEF) $(CHECK_PORT_START_DEF) $(CHECK_TOP_DEF) $(CHECK_TOP_START_DEF)
 	@mkdir -p $(FAULTS_OUT)
 	@FAULT_IN=$(CHECK_PORT_DEF) FAULT_OUT=$(FAULTS_OUT)/rob_port.def \
 	  openroad -no_init -exit tests/cases/faults/floorplan_port.tcl > $(FAULTS_OUT)/rob_port.make.log 2>&1
 	$(call expect_failure,$(FAULT_PORT_LAYOUT),$(FAULTS_OUT)/floorplan_port.log,partition layout,pins keepouts scan)
 	$(call expect_failure,$(FAULT_PORT_SETTINGS),$(FAULTS_OUT)/settings_port.log,partition settings,utilization layers)
+	$(call expect_failure,$(FAULT_PORT_GOAL),$(FAULTS_OUT)/goal_port.log,unreadable area goal,outline)
 	@FAULT_IN=$(CHECK_TOP_DEF) FAULT_OUT=$(FAULTS_OUT)/rob_top.def \
 	  openroad -no_init -exit tests/cases/faults/floorplan_top.tcl > $(FAULTS_OUT)/rob_top.make.log 2>&1
 	$(call expect_failure,$(FAULT_TOP_LAYOUT),$(FAULTS_OUT)/floorplan_top.log,top layout,keepouts pins macros)
-	$(call expect_failure,$(FAULT_TOP_SETTINGS),$(FAULTS_OUT)/settings_top.log,top settings,utilization layers)
+	@FAULT_IN=$(CHECK_TOP_START_DEF) FAULT_OUT=$(FAULTS_OUT)/rob_top.outline.def \
+	  tclsh tests/cases/faults/floorplan_outline.tcl > $(FAULTS_OUT)/rob_top.outline.log 2>&1
+	$(call expect_failure,$(FAULT_TOP_OUTLINE),$(FAULTS_OUT)/outline_top.log,top die at 2.4:1,outline)
+	$(call expect_failure,$(FAULT_TOP_SETTINGS),$(FAULTS_OUT)/settings_top.log,top settings,layers)
+
+check-faults: check-faults-floorplan $(CHECK_PORT_NETLIST) checks/control_x.sv $(CHECK_PORT_FINAL) \
+        $(CHECK_PORT_SPEF) $(SCAN_OUT)/cells.f
+	@mkdir -p $(FAULTS_OUT)
 	@tests/cases/faults/slvt_inputs.sh $(CHECK_PORT_NETLIST) $(CHECK_PORT_DEF) $(FAULTS_OUT)
 	$(call expect_failure,tclsh checks/slvt_share.tcl $(FAULTS_OUT)/slvt.v,$(FAULTS_OUT)/slvt.log,SLVT netlist,slvt)
 	$(call expect_failure,tclsh checks/slvt_share.tcl $(FAULTS_OUT)/truncated.def,$(FAULTS_OUT)/truncated.log,cut DEF,slvt)

@@ -7,7 +7,7 @@ read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeram_256x64.lef
 set settings [interp create]
 $settings eval {proc set_thread_count {args} {}}
-$settings eval {source flow/rob_top/settings.tcl}
+$settings eval [list source [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/rob_top/settings.tcl"}]]
 read_lef [$settings eval {set port_lef}]
 read_def $::env(FAULT_IN)
 set block [ord::get_db_block]
@@ -32,6 +32,13 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# SRAM BELOW THE BAND
+set low [lindex $srams end]
+lassign [$low getLocation] x y
+$low setPlacementStatus PLACED
+$low setLocation $x [expr {$y - 10000}]
+puts "fault: [$low getName] moved 10 um south of the band"
 
 # PARTITIONS OUT OF ORDER
 set second [$block findInst u_port2]
