@@ -818,6 +818,60 @@ head-copy path into the filter, and the worst half-to-core setup slack is
 134.8 ps at the slow corner. Flat timing across the hierarchy has not been run
 yet, so the check that these paths are no worse flat is still open.
 
+Pin offset per corner
+~~~~~~~~~~~~~~~~~~~~~
+
+The offset between the two clock pins of a partition is the difference of the
+top's two insertion delays, which are almost all cell delay. It therefore
+shrinks with the cell delays at the faster corners. On the routed top of run
+``top-route-6`` the offsets at FF were 63 to 74 ps where SS gave 119 ps, and
+flat timing found four partition crossings up to 7.5 ps worse than the
+partition run, which had assumed 119 ps at FF too. The partition constraints
+now take the offset of each corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Corner
+     - SS
+     - TT
+     - FF
+   * - planned offset at the partition pins
+     - 119 ps
+     - 90 ps
+     - 65 ps
+
+FF and TT follow from the SS offset with the ratio of the buffer delays of the
+three corners (about 0.55 and 0.75). Each keeps the 30 ps tolerance. The
+clock report holds the routed top to these values.
+
+Sign-off and the partition's timing views read one corner a session, and take
+that corner's offset. The layout flow loads both corners in one session, where
+the timer has one source latency per clock. It takes the SS offset, which is
+right for setup, and adds the 54 ps by which the FF offset is smaller to the
+hold uncertainty from ``clk_half`` to ``clk_core``, the direction that loses
+hold with a smaller offset. An early and late range of 65 to 119 ps was tried
+first and cost both checks of every ``clk_core`` to ``clk_half`` crossing
+54 ps, since the timer then takes the wrong end of the range at each corner.
+
+Scan enable budget
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` is static in functional operation, and the partition times it only
+so that its tree is bounded and buffered. The top drives it from its west pin
+to all eight partitions, so the far partition sees it last. On the routed top
+of run ``top-route-6`` it reached ``u_port7`` 456 ps after the mean
+``clk_half`` arrival at SS, against the 400 ps that the partition had assumed.
+The budget is therefore 500 ps after the mean ``clk_half`` arrival. It is
+referred to ``clk_half``, so that the ``clk_half`` flops see no hold check at
+the edge that they share with ``clk_core``. The ``clk_core`` flops then have
+881 ps less the budget, the 110 ps of inter-clock uncertainty and their setup
+time for the partition's own enable tree of about 140 ps. A budget of 600 ps
+left them 52 ps short, and a budget of 700 ps referred to ``clk_core`` left the
+``clk_half`` flops 31 ps short at setup and 26 ps at hold. Flat timing checks
+that the top delivers within the budget.
+
 Power
 -----
 
