@@ -22,9 +22,9 @@ proc corner_libs {corner} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # FLOORPLAN
-# The width is set by the top's row of eight partitions at a pitch of 73.44 um with 5.4 um channels, which
-# fills a die of about 3:1. The height follows from the scan-inserted cell area at the starting utilization.
-set die_width 68.04
+# The width is set by the top's row of eight partitions at a pitch of 70.85 um with 5.5 um channels, which
+# fills a die of 2.75:1. The height follows from the scan-inserted cell area at the starting utilization.
+set die_width 65.34
 set core_margin 0.54
 set utilization 0.54
 set site asap7sc7p5t
