@@ -1,4 +1,4 @@
-.PHONY: synth-top estimate-top floorplan-top scan-top macros-top pins-top power-top place-top cts-top route-top \
+.PHONY: synth-top estimate-top floorplan-top scan-top macros-top pins-top power-top place-top cts-top groute-top route-top \
         final-top gds-top signoff-top image-top early-top early-top-netlist top clean-top
 
 # TOP SOURCES
@@ -54,7 +54,8 @@ $(eval $(call top_stage,place,$(TOP_OUT)/power.odb,$(TOP_FLOW)/stitch.tcl))
 # settings.
 TOP_LATE_SETUP := $(TOP_FLOW)/clocks.tcl constraints/rob_top.shift.sdc $(PNR_SETTINGS)
 $(eval $(call top_stage,cts,$(TOP_OUT)/place.odb,$(TOP_LATE_SETUP)))
-$(eval $(call top_stage,route,$(TOP_OUT)/cts.odb,$(TOP_LATE_SETUP)))
+$(eval $(call top_stage,groute,$(TOP_OUT)/cts.odb,$(TOP_LATE_SETUP)))
+$(eval $(call top_stage,route,$(TOP_OUT)/groute.odb,$(TOP_LATE_SETUP)))
 $(eval $(call top_stage,final,$(TOP_OUT)/route.odb,$(TOP_LATE_SETUP)))
 
 synth-top: $(TOP_NETLIST)
@@ -66,6 +67,7 @@ pins-top: $(TOP_OUT)/pins.odb
 power-top: $(TOP_OUT)/power.odb
 place-top: $(TOP_OUT)/place.odb
 cts-top: $(TOP_OUT)/cts.odb
+groute-top: $(TOP_OUT)/groute.odb
 route-top: $(TOP_OUT)/route.odb
 final-top: $(TOP_OUT)/final.odb $(TOP_OUT)/final.spef
 top: place-top image-top

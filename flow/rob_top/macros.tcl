@@ -169,6 +169,12 @@ foreach {name group} $members {
 puts [format "regions: %d cells, %d of them logic that joined a region" [dict size $members] $glue]
 
 proc fence {group x0 y0 width height} {
+    foreach pattern $::free_groups {
+        if {[string match $pattern $group]} {
+            puts [format "regions: %-8s %7.1f um2 left to placement" $group [dict get $::area $group]]
+            return
+        }
+    }
     set block [ord::get_db_block]
     set x0 [expr {round($x0 / 0.054) * 0.054}]
     set y0 [expr {round($y0 / $::row_height) * $::row_height}]

@@ -17,19 +17,31 @@ proc span {inst} {
 }
 
 # LINK AND EGRESS
-# Link pins and the egress output of port n lie on the south edge below partition n, and its egress input on
-# the north edge directly above it. Egress inputs use M7, the only layer over the partitions.
+# Each link and egress pin of port n lies on the edge straight across from the pin of partition n that it
+# feeds, so that its route runs straight north or south on M5 with no jog. Placed within the partition's
+# span only, the egress inputs jogged along the north edge over the SRAMs, where only M6 runs east to west.
+set die_width [ord::dbu_to_microns [$die xMax]]
+set straight 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rob_port"} continue
-    regexp {(\d+)$} [$inst getName] -> n
-    lassign [span $inst] west east
-    set_io_pin_constraint -region bottom:$west-$east \
-        -pin_names [port_names [list lnk${n}_* egr${n}_out*]]
-    set_io_pin_constraint -region top:$west-$east -pin_names [port_names egr${n}_in*]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set bterms [$net getBTerms]
+        if {[llength $bterms] != 1 || [llength [$net getITerms]] != 1} continue
+        set name [[lindex $bterms 0] getName]
+        if {![regexp {^(lnk|egr)\d} $name]} continue
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [expr {[string match egr*_in* $name] ? $die_height : 0.0}]
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $y] -force_to_die_boundary
+        incr straight
+    }
 }
+puts "pins: $straight link and egress pins straight across from their partition pins"
 
 # DELIVERY AND ACKS
-# North above the centre of the SRAM band, where the delivery and ack registers sit above the address banks.
+# North over the address banks and the channel between them, where the delivery and ack registers sit.
 set addresses [lmap inst [$block getInsts] {
     if {![string match *u_addr_g* [$inst getName]]} continue
     set inst
@@ -37,10 +49,7 @@ set addresses [lmap inst [$block getInsts] {
 set centre_west [lindex [span [lindex $addresses 0]] 0]
 set centre_east [lindex [span [lindex $addresses end]] 1]
 if {$centre_west > $centre_east} { lassign [list $centre_east $centre_west] centre_west centre_east }
-set delivery_width 120.0
-set middle [expr {($centre_west + $centre_east) / 2}]
-set_io_pin_constraint -region top:[expr {$middle - $delivery_width / 2}]-[expr {$middle + $delivery_width / 2}] \
-    -pin_names [port_names {dlv_* ack_*}]
+set_io_pin_constraint -region top:$centre_west-$centre_east -pin_names [port_names {dlv_* ack_*}]
 
 # WEST EDGE
 # AHB-Lite above the clock unit beside its registers, the clock at the height of the clock unit, and the sync,

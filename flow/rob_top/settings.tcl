@@ -104,6 +104,11 @@ set clock_unit_size {24.0 8.1}
 # loads all lie in one region joins it, except the bank selects, which stay free to sit where the port
 # buses meet.
 set region_density 0.60
+
+# The port queues are left to placement. Fenced in a row along the foot of the band, they put 8 x 200 bits to
+# every bank through one 12 um strip, and global routing was short of 76,670 tracks there. Left free too, the
+# slot tables and delivery joined them in the channel below the band, 12,681 tracks short.
+set free_groups {queue*}
 set bank_strip_width 2.916            ;# two scan flops side by side
 
 # PINS
