@@ -105,10 +105,10 @@ set clock_unit_size {24.0 8.1}
 # buses meet.
 set region_density 0.60
 
-# The port queues are left to placement. Fenced in a row along the foot of the band, they put 8 x 200 bits to
-# every bank through one 12 um strip, and global routing was short of 76,670 tracks there. Left free too, the
-# slot tables and delivery joined them in the channel below the band, 12,681 tracks short.
-set free_groups {queue*}
+# Only the clock unit is fenced. Fenced by function, the crossbar's units left global routing short of 80,351
+# tracks (every unit fenced), 12,681 (queues, slot tables and delivery free) and 42,032 (queues free), each
+# time where the fences packed the crossbar's nets into one channel.
+set free_groups {port* queue* bank* addr* slots delivery ahb}
 set bank_strip_width 2.916            ;# two scan flops side by side
 
 # PINS
