@@ -78,7 +78,7 @@ set macro_grid 0.432               ;# common multiple of the site width and the 
 set die_area_budget 116600         ;# the outline's goal of 117,000 um2, less rounding to the grids
 set core_margin 1.08
 set south_strip_rows 8
-set port_channel 5.4               ;# at most 12 um between partitions
+set port_channel 5.5               ;# at most 12 um between partitions
 set port_row_end 1.08
 set band_north_margin 2.16
 set bank_height 84.0
