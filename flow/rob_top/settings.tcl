@@ -78,7 +78,7 @@ set macro_grid 0.432               ;# common multiple of the site width and the 
 set die_area_budget 116600         ;# the outline's goal of 117,000 um2, less rounding to the grids
 set core_margin 1.08
 set south_strip_rows 8
-set port_channel 5.4               ;# at most 12 um between partitions
+set port_channel 5.5               ;# at most 12 um between partitions
 set port_row_end 1.08
 set band_north_margin 2.16
 set bank_height 84.0
@@ -104,6 +104,11 @@ set clock_unit_size {24.0 8.1}
 # loads all lie in one region joins it, except the bank selects, which stay free to sit where the port
 # buses meet.
 set region_density 0.60
+
+# Only the clock unit is fenced. Fenced by function, the crossbar's units left global routing short of 80,351
+# tracks (every unit fenced), 12,681 (queues, slot tables and delivery free) and 42,032 (queues free), each
+# time where the fences packed the crossbar's nets into one channel.
+set free_groups {port* queue* bank* addr* slots delivery ahb}
 set bank_strip_width 2.916            ;# two scan flops side by side
 
 # PINS
