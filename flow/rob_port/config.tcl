@@ -43,7 +43,7 @@ set scan_chains {
 set scan_band_rows 4
 
 # PINS
-# All pins are on M5, one track in three, so the 317 north pins take 46 um of the 68 um edge.
+# All pins are on M5, one track in three, so the 317 north pins take 46 um of the 65 um edge.
 set pin_layer M5
 set pin_track_step 3
 set pin_corner_keepout 3.0
