@@ -1,8 +1,8 @@
 include = "signoff/rob_top.limits.toml"
 design = "design.json"
 
-# The top holds eight partitions, ten SRAMs and 70,000 cells of its own, and its tools need more than the
-# default time.
+# The top holds eight partitions, ten SRAMs and about 49,000 cells of its own as synthesized (over 80,000 once
+# placed and routed), and its tools need more than the default time.
 patience = 4
 
 [vars]
