@@ -849,16 +849,62 @@ overflow (run ``top-groute-1``, *Top routing capacity*). Every port sends
 words to both bank groups and the delivery reads all eight banks, so a few
 thousand nets cross the centre of the die from east to west. Over the
 partitions the top has only M7, which runs north to south, and over the SRAMs
-only M6, so that cut offers about 2,700 tracks for 4,719 nets.
+only M6. The cuts through the SRAMs next to the centre are the narrowest.
 
-We therefore widened the channel between the partitions and the band to
-40.5 um and the centre channel between the address banks to 48.4 um, at the
-same 52% utilization. The die is 523.2 x 220.3 um, which is 2.4:1 and not the
-specification's "about 3:1". The partitions keep their row on the south edge
-with 10.37 um channels. The partition grew to 54 x 89.1 um at FIFO depth 14.
-The aspect ratio is listed as an open item, because a die of 3:1 at this
-utilization cannot carry the crossbar's east to west traffic with the
-partitions as routing obstacles.
+The die is sized from the outline goal of 117,000 um\ :sup:`2` less rounding
+(116,600 um\ :sup:`2`), not from a utilization. The width is the row of eight
+partitions, and the channel between the partitions and the band takes the
+height that the budget leaves. A narrower partition makes the die narrower and
+the channel wider, and each micrometre of channel adds about 46 tracks to the
+cuts beside the centre. We took the partition at the width that gives the
+lowest aspect of the goal with some margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Item
+     - As built
+   * - partition
+     - 65.34 x 73.71 um
+   * - partition pitch and channels between them
+     - 70.85 um, 5.5 um
+   * - die
+     - 565.92 x 206.01 um
+   * - area and aspect
+     - 116,585 um2, 2.75:1
+   * - south strip
+     - 2.16 um (8 rows)
+   * - channel between partitions and SRAM band
+     - 41.82 um
+   * - SRAM band along the north edge
+     - 316.2 um wide, 84 um tall, 2.16 um below the core's edge
+   * - pair channels, centre channel
+     - 16.2 um, 75.6 um
+
+At 2.95:1 (partitions of 68.04 x 70.74 um) the channel was 37.5 um and global
+routing was 2,281 tracks short, at 2.75:1 it was 1,048 tracks short (runs
+``top-fp-a4`` and ``top-fp-a5``, *Top floorplan at 3:1*).
+
+Fences by function were tried first: each port's transport registers above
+its partition, its queue at the foot of the band, each bank's input registers
+along its SRAM's write pins, the slot tables, claim and head scan between the
+address banks, delivery above them, and the AHB registers at the west pins,
+each region sized from its cells' area at 60%. A port's queue must take its
+grant in the cycle of its request from arbiters near the centre, which above
+the outer partitions took 1.9 ns, and each queue sends 200 bits to every bank.
+Every arrangement of fences that we tried packed those nets into one channel
+or strip, and global routing was 12,681 to 80,351 tracks short (runs
+``top-fp-a1`` to ``top-fp-a3``). Only the clock unit is fenced now. It sits on
+the die's centre line just above the partitions' clock pins, off the band's
+foot where the crossbar's routes run east to west. The other regions stay in
+the flow with their sizing, left to placement by a setting.
+
+Each link and egress pin lies straight across from the partition pin that it
+feeds, so that its route runs north or south on M5 without a jog. The delivery
+and ack pins lie over the address banks and the channel between them. Every
+port that meets the top's own logic has a buffer beside its pin, the clock
+ports aside, whose trees start with root buffers there.
 
 Clock structure
 ---------------
