@@ -251,3 +251,164 @@ resets. Each held against the plan, and each is fixed in the design.
        with the same credit check, and the ``overrun`` run (words sent with
        no credit left into a full FIFO, run ``bench-overflow-1``).
      - fixed, passes
+
+Review of the routed 2.4:1 top
+------------------------------
+
+A review of what had landed with the routed top of run ``top-route-6`` raised
+eleven findings on the floorplan, the clocks and the open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 38 22
+
+   * - ID
+     - Finding
+     - What was done
+     - Runs and status
+   * - F1
+     - No logic is placed by function. The crossbar, head scan and delivery
+       form one cloud in the band's centre, and lower density was the remedy.
+     - Regions that find their registers by name and take the logic that
+       feeds only them, sized from their cells' area at 60%: transport
+       registers above each partition, queues at the band's foot, bank input
+       registers along the SRAMs' write pins, slot tables and delivery between
+       and above the address banks, AHB registers at the west pins. Each
+       arrangement overflowed global routing by 12,681 to 80,351 tracks, and
+       queues over their partitions missed the request and grant loop by
+       1,028 ps. Only the clock unit stays fenced. The regions stay in the flow
+       behind a setting.
+     - ``top-fp-a1`` to ``top-fp-a4``. Not adopted, with the runs as the
+       reason.
+   * - F2
+     - The clock unit is fenced on the crossbar's main east-west cut.
+     - Moved onto the die's centre line just above the partitions' clock pins.
+       At the band's foot the divided branch reached the pins 45 ps late.
+     - ``top-fp-a1``. Fixed; the trees meet their targets (see F6 and the
+       clock report).
+   * - F3
+     - Only one run was near 3:1.
+     - Five runs at 2.75:1 and 2.95:1 within the outline goal, each judged at
+       global routing with the overflow by layer and a congestion map.
+     - ``top-fp-a1`` to ``top-fp-a5``. The die is 2.75:1 (within the goal of
+       2.7 to 3.3).
+   * - F4
+     - Placement timed ideal clocks (-718 ps), so its repairs worked on paths
+       that the tree then changed.
+     - Before the tree the constraints give every sink its planned insertion
+       delay (595 and 714 ps, partition pins 461 and 583 ps, dividers 210 ps).
+     - ``top-fp-a5``: -881.9 ps after placement's design repair against
+       -909.7 ps after the tree and its balance, 28 ps apart.
+   * - F5
+     - buffer_ports put 2,632 buffers on the ports where sign-off flagged 600.
+     - A buffer beside the pin for each port that meets the top's own logic
+       (412), none on ports that reach only partition pins, none on the clock
+       ports, whose trees start there.
+     - ``top-fp-a5``; the sign-off electrical check of the routed top settles
+       it.
+   * - F6
+     - Hold was repaired in functional mode only.
+     - The shift mode's scenes are loaded beside the functional ones for the
+       hold repairs after the tree and on global routes.
+     - ``top-fp-a5``; sign-off of the routed top settles it.
+   * - F7
+     - The partition kept the 119 ps pin offset at FF, where the trees give
+       63 to 74 ps.
+     - The partition's constraints take the offset per corner (SS 119, TT 90,
+       FF 65 ps), derived in the specification (*Pin offset per corner*).
+     - ``port-signoff-65``. Fixed.
+   * - F8
+     - ``scan_en`` reached ``u_port7`` 456 ps after the mean ``clk_half``
+       arrival against a 400 ps budget.
+     - The budget is 500 ps, derived in the specification (*Scan enable
+       budget*).
+     - ``port-signoff-65``; flat timing of the routed top settles the top's
+       side.
+   * - F9
+     - No run sends a word without a credit into a full FIFO.
+     - The ``overrun`` run.
+     - ``bench-overflow-1``. Behaves as specified; closed.
+   * - F10
+     - The project's test inputs lie outside ``tests/cases``.
+     - Moved to ``tests/cases``.
+     - Closed.
+   * - F11
+     - The specification sized the top at 19,000 cells.
+     - The measured size by unit replaces the estimate, with the header
+       registers noted as an area recovery for later.
+     - Closed.
+
+Review of the 3:1 floorplan script
+----------------------------------
+
+Before the floorplan went on past its first placements, a reviewer who had
+only the requirements, the specification's floorplan and clocking sections and
+the new scripts with their logs worked twelve cases with numbers. The scripts
+were then those of run ``top-fp-a1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 32 22
+
+   * - ID
+     - Case
+     - Outcome
+     - Runs
+   * - P1
+     - The cuts through ``u_bank_g0w3`` and ``u_bank_g1w0`` carry about 2,960
+       tracks for 2,100 to 2,350 nets, and more if the placement spreads the
+       crossbar's nets as in the old run. At risk.
+     - Confirmed. The overflow of every run sat at these cuts. The channel
+       grew to 41.8 um.
+     - ``top-fp-a1`` to ``top-fp-a5``
+   * - P2
+     - The queues' request and grant loop cannot close in one cycle if the
+       queues sit apart from the arbiters. At risk.
+     - Confirmed at placement (-1,028 ps). The queues are left to placement.
+     - ``top-fp-a1``
+   * - P3
+     - The 2.16 um bank strips hold one scan flop per row, 95% of their rows.
+     - Widened to 2.916 um, then left to placement.
+     - ``top-fp-a1``, ``top-fp-a4``
+   * - P4
+     - Regions at 55 to 60%. The queue fences reach 0.054 um into the SRAM
+       halo. The clock fence is 4% full.
+     - The queue fences were dropped. The clock fence stays as it is, since the
+       tree met its targets.
+     - ``top-fp-a4``
+   * - P5
+     - Pins have room on every edge. The egress inputs are not held to M7.
+     - The link and egress pins now lie straight across from their partition
+       pins on M5, after the egress inputs jogged along the north edge.
+     - ``top-fp-a3``
+   * - P6
+     - Insertion at SS is reachable, with 33 to 83 ps of margin on the
+       divided clock at the outer partition pins.
+     - Holds. The trees met 603.7, 716.8 and 708.3 ps at the registers and
+       466.8 and 586.3 ps at the pins.
+     - ``top-fp-a1``
+   * - P7
+     - Padding near sinks may spread the arrivals at FF by about 40 ps.
+     - The pin offsets at FF were 60.9 to 66.5 ps against the planned 65 ps.
+     - ``top-fp-a1``
+   * - P8
+     - Die area 116,580 um2 and aspect 2.95:1 meet the goals.
+     - Holds (2.75:1 and 116,585 um2 as built).
+     - ``top-fp-a5``
+   * - P9
+     - Utilization at the floorplan is 50.7% against 52%.
+     - The floorplan check measures 51.8% with the taps and the scan flops,
+       within its tolerance.
+     - ``top-fp-a4``
+   * - P10
+     - The 12 um bound, read for every channel, fails the wide ones.
+     - It bounds the gaps between partitions (5.5 um), as the check reads it.
+     - none needed
+   * - P11
+     - The power grid was not run.
+     - The grid and IR drop are checked by sign-off on the routed top.
+     - sign-off of the routed top
+   * - P12
+     - The specification still describes the old floorplan and size.
+     - Rewritten (*Floorplan as built*, *Die*).
+     - none needed
