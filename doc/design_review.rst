@@ -302,7 +302,7 @@ eleven findings on the floorplan, the clocks and the open items.
    * - F5
      - buffer_ports put 2,632 buffers on the ports where sign-off flagged 600.
      - A buffer beside the pin for each port that meets the top's own logic
-       (412), none on ports that reach only partition pins, none on the clock
+       (410), none on ports that reach only partition pins, none on the clock
        ports, whose trees start there.
      - ``top-fp-a5``; the sign-off electrical check of the routed top settles
        it.
