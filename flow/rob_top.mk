@@ -1,4 +1,4 @@
-.PHONY: synth-top estimate-top floorplan-top scan-top macros-top pins-top power-top place-top cts-top groute-top route-top \
+.PHONY: synth-top estimate-top floorplan-top scan-top macros-top pins-top power-top place-top cts-top groute-top route-top fill-top \
         final-top gds-top signoff-top image-top early-top early-top-netlist top clean-top
 
 # TOP SOURCES
@@ -56,7 +56,10 @@ TOP_LATE_SETUP := $(TOP_FLOW)/clocks.tcl constraints/rob_top.shift.sdc $(PNR_SET
 $(eval $(call top_stage,cts,$(TOP_OUT)/place.odb,$(TOP_LATE_SETUP)))
 $(eval $(call top_stage,groute,$(TOP_OUT)/cts.odb,$(TOP_LATE_SETUP)))
 $(eval $(call top_stage,route,$(TOP_OUT)/groute.odb,$(TOP_LATE_SETUP)))
-$(eval $(call top_stage,final,$(TOP_OUT)/route.odb,$(TOP_LATE_SETUP)))
+$(eval $(call top_stage,fill,$(TOP_OUT)/route.odb,$(TOP_LATE_SETUP)))
+
+# The final stage is an ECO on the routed and filled layout, which repairs the last misses on extracted wires.
+$(eval $(call top_stage,final,$(TOP_OUT)/fill.odb,$(TOP_LATE_SETUP)))
 
 synth-top: $(TOP_NETLIST)
 estimate-top: $(TOP_OUT)/estimate/rob_port.lef
@@ -69,6 +72,7 @@ place-top: $(TOP_OUT)/place.odb
 cts-top: $(TOP_OUT)/cts.odb
 groute-top: $(TOP_OUT)/groute.odb
 route-top: $(TOP_OUT)/route.odb
+fill-top: $(TOP_OUT)/fill.odb
 final-top: $(TOP_OUT)/final.odb $(TOP_OUT)/final.spef
 top: place-top image-top
 

@@ -1,10 +1,66 @@
 source flow/rob_top/settings.tcl
+source flow/rob_top/clocks.tcl
 set ::clock_tree_built 1
-read_corner_views $build/route.odb
+read_corner_views $build/fill.odb
+lassign [split $signal_layers -] bottom_layer top_layer
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR
+# The last misses are repaired on the routed layout with its extracted wires. Hold is repaired with the shift
+# scenes loaded, as in the earlier stages.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+set before [cell_states]
+set eco_setup_margin 5
+set eco_hold_margin 10
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+read_shift_mode
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+
+# REROUTE
+# Every net that meets a new, resized or moved cell loses its wires, so that the router draws it again.
+set after [cell_states]
+set touched {}
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+set route_report [file normalize $build]/eco_drc.rpt
+detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $route_report -verbose 1
 
 # FILLERS
-# Fillers carry rails alone. Decap cells are left out because, placed after routing, they can break spacing to
-# the wires.
 filler_placement $fill_cells
 global_connect
 check_placement

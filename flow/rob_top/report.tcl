@@ -22,6 +22,6 @@ report_clock_skew
 report_stage_timing
 
 # PARTITION ENABLES
-# scan_en is timed on clk_half at the top as in the partition, whose budget for it is 400 ps after the
+# scan_en is timed on clk_half at the top as in the partition, whose budget for it is 500 ps after the
 # clk_half registers' mean arrival.
 report_checks -to [get_pins u_port*/scan_en] -group_path_count 8 -format end
