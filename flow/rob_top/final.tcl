@@ -11,6 +11,11 @@ dict for {layer ohms} $cut_resistance {
 }
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Timed straight after extraction, the registers' clocks came out early and hold read -37 ps where the final
+# report gave +14 ps, so the parasitics are written and read back first, as the final report does.
+write_spef $build/fill.spef
+read_spef $build/fill.spef
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
