@@ -5,6 +5,10 @@ read_corner_views $build/fill.odb
 lassign [split $signal_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
 
+# The shift scenes are loaded before the parasitics are read, so that they get the extracted wires too.
+# Loaded after them, they were timed without wires and asked for 6,531 hold buffers.
+read_shift_mode
+
 # EXTRACTED WIRES
 dict for {layer ohms} $cut_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -22,8 +26,7 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
-# The last misses are repaired on the routed layout with its extracted wires. Hold is repaired with the shift
-# scenes loaded, as in the earlier stages.
+# The last misses are repaired on the routed layout with its extracted wires, in both modes.
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -37,7 +40,6 @@ set eco_hold_margin 10
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-read_shift_mode
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
