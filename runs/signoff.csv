@@ -2,16 +2,16 @@ name,figure,value
 rob_port,bench_latency_cycles,12
 rob_port,bench_single_flow_cycles_per_write,2
 rob_port,bench_writes_per_32_cycles,16
-rob_port,cell_area_um2,2797.84
-rob_port,core_area_um2,4658.02
-rob_port,die_area_um2,4811.4
+rob_port,cell_area_um2,2819.52
+rob_port,core_area_um2,4667.2
+rob_port,die_area_um2,4816.21
 rob_port,excepted_endpoints,16
 rob_port,exceptions,7
-rob_port,hold_slack_ns,0.013548
+rob_port,hold_slack_ns,0.012716
 rob_port,max_delays_ns,1
 rob_port,period_ns,1
-rob_port,power_mw,5.14059
-rob_port,setup_slack_ns,0.133382
+rob_port,power_mw,5.17378
+rob_port,setup_slack_ns,0.011678
 rob_port,synth_cells,14919
 rob_port,timed_endpoints,20413
-rob_port,wire_length_um,140240
+rob_port,wire_length_um,144166
