@@ -38,7 +38,10 @@ proc buffer_ports_to_logic {skip} {
         set buffer [odb::dbInst_create $block $master port_buffer_$suffix]
         set inner [odb::dbNet_create $block port_net_$suffix]
         if {$output} {
+            # The logic's net loses the port's name, which the netlist writer would otherwise change, so that
+            # netlist and parasitics name it alike.
             $bterm connect $inner
+            $net rename port_logic_$suffix
         } else {
             foreach iterm [$net getITerms] {
                 $iterm disconnect
