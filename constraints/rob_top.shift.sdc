@@ -58,3 +58,11 @@ set_input_delay {*}$shift -max 3000 $functional_inputs
 set_input_delay {*}$shift -min 0 $functional_inputs
 set_output_delay {*}$shift -max 3000 $functional_outputs
 set_output_delay {*}$shift -min 0 $functional_outputs
+
+# RESETS
+# rst_core_n and rst_half_n stay raw asynchronous pins in shift, held by the tester, and reach the D pins of
+# their two-flop synchronizers, which take SI while scan_en is 1. They are bounded as in functional mode and
+# have no hold check, as in the partition's own shift constraints. With a hold check, flat timing read
+# -117 ps into the partitions' synchronizers.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_half_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_half_n}]
