@@ -48,10 +48,11 @@ set_output_delay {*}$shift -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS (scan_clk)
 # The tester holds the functional inputs and resets and ignores the functional outputs during shift. They are
-# timed on scan_clk with the scan budget, so that no port is left open in this mode.
+# timed on scan_clk with the scan budget, so that no port is left open in this mode. The two raw resets are
+# bounded below.
 set functional_inputs [get_ports {lnk*_valid lnk*_sop lnk*_eop lnk*_data* lnk*_hdr* egr*_in* dlv_ready
     ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready
-    div_sync rst_core_n rst_half_n rst_quarter_n}]
+    div_sync rst_quarter_n}]
 set functional_outputs [get_ports {lnk*_credit* egr*_out* dlv_valid dlv_data* dlv_addr* dlv_flow* dlv_seq*
     dlv_last ack_valid ack_flow* ack_seq* ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$shift -max 3000 $functional_inputs
@@ -62,7 +63,7 @@ set_output_delay {*}$shift -min 0 $functional_outputs
 # RESETS
 # rst_core_n and rst_half_n stay raw asynchronous pins in shift, held by the tester, and reach the D pins of
 # their two-flop synchronizers, which take SI while scan_en is 1. They are bounded as in functional mode and
-# have no hold check, as in the partition's own shift constraints. With a hold check, flat timing read
-# -117 ps into the partitions' synchronizers.
+# have no hold check and no input delay, as in the partition's own shift constraints and in functional mode.
+# With a hold check, flat timing read -117 ps into the partitions' synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_half_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_half_n}]
