@@ -48,15 +48,17 @@ set_output_delay {*}$shift -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS (scan_clk)
 # The tester holds the functional inputs and resets and ignores the functional outputs during shift. They are
-# timed on scan_clk with the scan budget, so that no port is left open in this mode. The two raw resets are
-# bounded below.
+# timed on scan_clk with the scan budget, so that no port is left open in this mode. The tester changes them
+# only between shifts, at least 1 ns after a scan_clk edge. Timed from the edge itself, dlv_ready missed hold
+# by 21 ps at the clk_core registers, which in shift lie late against the mean of all three trees. The two raw
+# resets are bounded below.
 set functional_inputs [get_ports {lnk*_valid lnk*_sop lnk*_eop lnk*_data* lnk*_hdr* egr*_in* dlv_ready
     ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready
     div_sync rst_quarter_n}]
 set functional_outputs [get_ports {lnk*_credit* egr*_out* dlv_valid dlv_data* dlv_addr* dlv_flow* dlv_seq*
     dlv_last ack_valid ack_flow* ack_seq* ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$shift -max 3000 $functional_inputs
-set_input_delay {*}$shift -min 0 $functional_inputs
+set_input_delay {*}$shift -min 1000 $functional_inputs
 set_output_delay {*}$shift -max 3000 $functional_outputs
 set_output_delay {*}$shift -min 0 $functional_outputs
 

@@ -46,11 +46,18 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.05]
 
-# In shift the data ports are timed on scan_clk with 30% of its period.
+# In shift the data ports are timed on scan_clk with 30% of its period. The tester changes the functional
+# inputs only between shifts, so they change no earlier than 1 ns after a scan_clk edge.
 [[timing.port]]
-name = ["lnk*", "egr*", "dlv*", "ack*", "ahb*", "div_sync", "rst_*", "scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["lnk*", "egr*", "dlv*", "ack*", "ahb*", "div_sync", "rst_*"]
+modes = ["shift"]
+input_ns = [1.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # MACROS
