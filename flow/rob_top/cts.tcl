@@ -97,12 +97,17 @@ set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
 report_clock_targets slow
-set port_core_target [expr {$core_insertion - $port_core_latency}]
-set port_half_target [expr {$divided_insertion - $port_half_latency}]
-balance_branch clk_core_registers $core_insertion {mean_clock_arrival clk_core slow}
+# Routed, each branch came out 18 to 36 ps earlier than estimated here (run top-route-8), so every branch
+# aims that much above its target.
+set routing_gain 30.0
+set core_target [expr {$core_insertion + $routing_gain}]
+set divided_target [expr {$divided_insertion + $routing_gain}]
+set port_core_target [expr {$core_target - $port_core_latency}]
+set port_half_target [expr {$divided_target - $port_half_latency}]
+balance_branch clk_core_registers $core_target {mean_clock_arrival clk_core slow}
 balance_branch clk_core_ports $port_core_target {max_pin_arrival clk_core slow}
-balance_branch clk_quarter_registers $divided_insertion {mean_clock_arrival clk_quarter slow}
-balance_branch clk_half_registers $divided_insertion {mean_clock_arrival clk_half slow}
+balance_branch clk_quarter_registers $divided_target {mean_clock_arrival clk_quarter slow}
+balance_branch clk_half_registers $divided_target {mean_clock_arrival clk_half slow}
 balance_branch clk_half_ports $port_half_target {max_pin_arrival clk_half slow}
 
 # The port branches are balanced on their latest pin, and each other pin is then delayed to the target, so
