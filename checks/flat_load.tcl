@@ -171,6 +171,9 @@ if {[llength $loaded_unannotated]} {
 # CONSTRAINTS
 # The SDC is read after the parasitics, as sign-off reads it, so that its loads and mean arrivals are
 # taken on extracted wires.
+# The partition's constraints take the clk_half pin offset of the corner in a session of one corner, as
+# sign-off gives it.
 set ::clock_tree_built 1
+set ::timing_corner [dict get {slow SS fast FF} $corner]
 read_sdc $sdc_file
 puts "flat: $level, $mode mode, $corner corner, [llength [get_cells *]] cells, partitions: $partitions"
