@@ -238,3 +238,73 @@ beside this file.
      - n/a
      - n/a
      - handoff-1.rst
+   * - top-fp-a1
+     - rob_top
+     - global route, every unit fenced
+     - -53.2 (tree)
+     - n/a
+     - +14.0 (tree)
+     - 76,670
+     - not routed
+     - 61,955 (54%)
+     - top-floorplan-3to1.rst
+   * - top-fp-a2
+     - rob_top
+     - global route, crossbar units free
+     - -220.7
+     - -30.2 ns
+     - +18.1
+     - 12,681
+     - not routed
+     - 61,797 (54%)
+     - top-floorplan-3to1.rst
+   * - top-fp-a3
+     - rob_top
+     - global route, queues free
+     - -331.0 (unrepaired)
+     - n/a
+     - n/a
+     - 42,032
+     - not routed
+     - n/a
+     - top-floorplan-3to1.rst
+   * - top-fp-a4
+     - rob_top
+     - global route, clock unit fenced, 2.95:1
+     - -17.1
+     - -0.1 ns
+     - +18.6
+     - 2,281
+     - not routed
+     - n/a
+     - top-floorplan-3to1.rst
+   * - top-fp-a5
+     - rob_top
+     - global route, 2.75:1
+     - -31.5
+     - -0.6 ns
+     - +13.9
+     - 1,048
+     - not routed
+     - 62,310 (54%)
+     - top-floorplan-3to1.rst
+   * - port-signoff-65
+     - rob_port
+     - sign-off, SIGNOFF PASS
+     - +11.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 2,819.5 (61%)
+     - port-signoff-65.rst
+   * - top-route-8
+     - rob_top
+     - routed, ECO, final report
+     - -13.75
+     - -68.5 ps
+     - +13.96
+     - 1,048 (global)
+     - 0
+     - n/a
+     - top-route-8.rst
