@@ -40,6 +40,21 @@ set eco_hold_margin 10
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# The port buffers are kept out of the repairs. One that still drives a path short of setup takes the LVT
+# cell of the same size and footprint, as dlv_ready needed after the repair of run top-route-9.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    if {![string match port_buffer_* [$inst getName]]} continue
+    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+    set fast [$db findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
+    if {$slack < $eco_setup_margin && $fast ne "NULL" && $fast ne [$inst getMaster]} {
+        $inst setDoNotTouch 0
+        $inst swapMaster $fast
+        $inst setDoNotTouch 1
+        puts "eco: [$inst getName] now [$fast getName], slack was $slack"
+    }
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
