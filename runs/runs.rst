@@ -308,3 +308,13 @@ beside this file.
      - 0
      - n/a
      - top-route-8.rst
+   * - top-route-9
+     - rob_top
+     - routed, ECO, final report
+     - +0.53
+     - 0
+     - +13.70
+     - 1,186 (global)
+     - 0
+     - n/a
+     - top-route-9.rst
