@@ -318,3 +318,13 @@ beside this file.
      - 0
      - n/a
      - top-route-9.rst
+   * - top-signoff-1
+     - rob_top
+     - whole sign-off, stopped in the shift audit
+     - n/a
+     - n/a
+     - -63.5 (shift)
+     - n/a
+     - 1 (sampled)
+     - n/a
+     - top-signoff-1.rst
