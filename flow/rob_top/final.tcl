@@ -35,6 +35,27 @@ proc cell_states {} {
     return $states
 }
 set before [cell_states]
+
+# SHIFT CLOCK OFFSET
+# In shift the divided trees skip their dividers, so a partition's clk_half pin was clocked 76 ps before its
+# clk_core pin at FF, where the partition's own shift constraints take both pins as one clock, and flat hold
+# missed by 9.2 ps inside it (run top-checks-2). Buffers on the scan clock's way into the two divided clock
+# muxes delay those trees in shift only, since the functional clocks do not pass them.
+set shift_delay_buffers 5
+foreach mux {u_mux_half u_mux_quarter} {
+    set gate [[[mux_output $mux] getFirstOutput] getInst]
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match *scan_clk* [[$driver getInst] getName]]} continue
+        set net [$iterm getNet]
+        for {set count 0} {$count < $shift_delay_buffers} {incr count} {
+            set net [clock_branch $net ${mux}_shift_delay_$count [list $iterm] BUFx2_ASAP7_75t_R]
+        }
+        puts "eco: $shift_delay_buffers buffers ahead of [$gate getName]/[[$iterm getMTerm] getName] in shift"
+    }
+}
+
 set eco_setup_margin 5
 set eco_hold_margin 10
 remove_fillers
