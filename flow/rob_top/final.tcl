@@ -39,10 +39,11 @@ set before [cell_states]
 # SHIFT CLOCK OFFSET
 # In shift the divided trees skip their dividers, so a partition's clk_half pin was clocked 76 ps before its
 # clk_core pin at FF, where the partition's own shift constraints take both pins as one clock, and flat hold
-# missed by 9.2 ps inside it (run top-checks-2). Buffers on the scan clock's way into the two divided clock
-# muxes delay those trees in shift only, since the functional clocks do not pass them.
+# missed by 9.2 ps inside it (run top-checks-2). Buffers on the scan clock's way into the clk_half mux delay
+# that tree in shift only, since the functional clocks do not pass them. clk_quarter reaches no partition, and
+# hold repair serves its registers.
 set shift_delay_buffers 5
-foreach mux {u_mux_half u_mux_quarter} {
+foreach mux {u_mux_half} {
     set gate [[[mux_output $mux] getFirstOutput] getInst]
     foreach iterm [$gate getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
