@@ -43,19 +43,20 @@ set before [cell_states]
 # that tree in shift only, since the functional clocks do not pass them. clk_quarter reaches no partition, and
 # hold repair serves its registers.
 set shift_delay_buffers 5
-foreach mux {u_mux_half} {
-    set gate [[[mux_output $mux] getFirstOutput] getInst]
-    foreach iterm [$gate getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match *scan_clk* [[$driver getInst] getName]]} continue
+set gate [[[mux_output u_mux_half] getFirstOutput] getInst]
+set scan_inputs {}
+foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *scan_clk* [[$driver getInst] getName]]} {
+        lappend scan_inputs $iterm
         set net [$iterm getNet]
-        for {set count 0} {$count < $shift_delay_buffers} {incr count} {
-            set net [clock_branch $net ${mux}_shift_delay_$count [list $iterm] BUFx2_ASAP7_75t_R]
-        }
-        puts "eco: $shift_delay_buffers buffers ahead of [$gate getName]/[[$iterm getMTerm] getName] in shift"
     }
 }
+for {set count 0} {$count < $shift_delay_buffers} {incr count} {
+    set net [clock_branch $net u_mux_half_shift_delay_$count $scan_inputs BUFx2_ASAP7_75t_R]
+}
+puts "eco: $shift_delay_buffers buffers ahead of [llength $scan_inputs] inputs of [$gate getName] in shift"
 
 set eco_setup_margin 5
 set eco_hold_margin 10
