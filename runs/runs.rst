@@ -328,3 +328,13 @@ beside this file.
      - 1 (sampled)
      - n/a
      - top-signoff-1.rst
+   * - top-route-10
+     - rob_top
+     - routed, ECO with shift clock delay
+     - +0.47
+     - 0
+     - +13.70
+     - 1,186 (global)
+     - 0
+     - n/a
+     - top-route-10.rst
