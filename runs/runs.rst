@@ -331,10 +331,10 @@ beside this file.
    * - top-route-10
      - rob_top
      - routed, ECO with shift clock delay
-     - +0.47
+     - +3.95
      - 0
-     - +13.70
-     - 1,186 (global)
+     - +17.16
+     - 197 (global)
      - 0
      - n/a
      - top-route-10.rst

@@ -1,10 +1,11 @@
 Top with the shift clock offset at the partition pins
 =====================================================
 
-Run ``top-route-10`` is the filled layout of ``top-route-9`` through a final
-ECO stage with one more step, from commit ``c7465c8``. The own checks of
-``top-route-9`` (run ``top-checks-2``) found shift-mode hold of -9.2 ps at FF
-inside ``u_port2``:
+Run ``top-route-10`` is the floorplan of ``top-route-9`` built again from its
+pins stage to the final ECO stage with the flow of commit ``c7465c8``, whose
+ECO stage has one more step. The own checks of ``top-route-9`` (run
+``top-checks-2``) had found shift-mode hold of -9.2 ps at FF inside
+``u_port2``:
 
 ::
 
@@ -25,24 +26,37 @@ unchanged, and hold repair in both modes follows as before.
    * - Figure
      - ``top-route-9``
      - ``top-route-10``
+   * - overflow at global routing
+     - 1,186
+     - 197
+   * - setup before the ECO's repair, func
+     - -7.59 ps
+     - -24.66 ps
    * - flow's final report, setup / hold, func
      - +0.53 / +13.70 ps
-     - +0.47 / +13.70 ps
-   * - flat hold, shift, FF (own check)
-     - -9.2 ps inside ``u_port2``
-     - +13.7 ps
-   * - flat setup / hold, func, SS (own check)
-     - +9.0 / +40.3 ps
-     - +8.9 / +40.3 ps
+     - +3.95 / +17.16 ps
+   * - port buffer given the LVT cell by the ECO
+     - ``dlv_ready``
+     - ``scan_en``
+   * - hold buffers added by the ECO, nets rerouted
+     - 4,402, 11,264
+     - 4,537, 13,545
    * - mean insertion at registers, SS
      - 616.9 / 727.1 / 717.3 ps
-     - 616.9 / 726.8 / 717.2 ps
+     - 602.5 / 738.1 / 725.9 ps
+   * - partition pins, ``clk_core`` / ``clk_half``, SS
+     - 465.8 / 586.2 ps
+     - 462.9 / 589.6 ps
    * - pin offsets, SS / FF
      - 108.0 to 133.9 / 58.4 to 71.9 ps
-     - 107.7 to 133.6 / 58.2 to 71.8 ps
-   * - hold buffers added by the ECO, instances routed
-     - 4,402, 84,833
-     - 4,479, 88,171
+     - 122.3 to 130.2 / 59.9 to 67.4 ps
+   * - router violations
+     - 0
+     - 0
+
+The same stage on the filled layout of ``top-route-9``, tried first, gave
+flat hold of +13.7 ps in shift at FF and passed every flat item. The figures of
+the own checks on ``top-route-10`` are in run ``top-checks-3``.
 
 The step is in the ECO stage because the finding came after routing. In a new
 build it belongs with the clock trees, where the shift scenes are loaded; that
