@@ -951,6 +951,89 @@ The skew of 100 ps per domain is split evenly between the partition tree and
 the top's delivery. At crossing registers the offset stays within 100 ps of
 119 ps.
 
+Offsets at crossing registers as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``top-checks-3`` measured the offset at every register pair between
+``clk_core`` and a divided clock, in both directions, on the routed top of run
+``top-route-10`` with the routed partition of run ``port-signoff-65`` and its
+own parasitics in every instance (``checks/crossing_offsets.tcl``), and
+``checks/offset_table.py`` made the table below from its pair files. The offset
+is the divided clock's arrival less ``clk_core``'s, each midway between early
+and late. SS is held to 119 ps and FF to 65 ps, each within 100 ps and inside
+the core period. All 31,516 pairs pass at both corners. The worst pair of each
+unit, counted by its capture register, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 16 16 42
+
+   * - Unit
+     - Pairs
+     - SS offset (deviation)
+     - FF offset (deviation)
+     - Worst pair at SS
+   * - ``u_ahb``
+     - 57
+     - 125.4 (+6.4) ps
+     - 58.8 (-6.2) ps
+     - ``u_core.u_status.reg_rdata[9]$_DFF_P_`` to ``u_ahb.read_data[9]$_SDFFE_PP0P_``
+   * - ``u_core.u_head_scan``
+     - 1
+     - 122.6 (+3.6) ps
+     - 60.8 (-4.2) ps
+     - ``u_ahb.pick_enable$_SDFFE_PP1P_`` to ``u_core.u_head_scan.enable_q$_SDFF_PP0_``
+   * - ``u_core.u_slot_state``
+     - 1
+     - 118.0 (-1.0) ps
+     - 59.6 (-5.4) ps
+     - ``scan_lockup_0_0`` to ``u_core.u_slot_state.valid[319]$_SDFF_PP0_``
+   * - ``u_core.u_status``
+     - 225
+     - 123.6 (+4.6) ps
+     - 57.1 (-7.9) ps
+     - ``u_ahb.reg_addr[6]$_SDFFE_PP0P_`` to ``u_core.u_status.reg_rdata[9]$_DFF_P_``
+   * - ``u_port0``
+     - 3,904
+     - 98.7 (-20.3) ps
+     - 47.4 (-17.6) ps
+     - ``u_port0/u_fifo.entry[2][194]$_DFFE_PP_`` to ``u_port0/u_read_control.iw_data[127]$_DFFE_PP_``
+   * - ``u_port1``
+     - 3,904
+     - 98.6 (-20.4) ps
+     - 47.4 (-17.6) ps
+     - ``u_port1/u_reset.half_run$_DFF_P_`` to ``u_port1/u_read_control.flag_select[8]$_DFFE_PP_``
+   * - ``u_port2``
+     - 3,904
+     - 108.3 (-10.7) ps
+     - 56.0 (-9.0) ps
+     - ``u_port2/u_reset.half_run$_DFF_P_`` to ``u_port2/u_read_control.flag_select[8]$_DFFE_PP_``
+   * - ``u_port3``
+     - 3,904
+     - 103.9 (-15.1) ps
+     - 51.8 (-13.2) ps
+     - ``u_port3/u_reset.half_run$_DFF_P_`` to ``u_port3/u_read_control.flag_select[8]$_DFFE_PP_``
+   * - ``u_port4``
+     - 3,904
+     - 104.8 (-14.2) ps
+     - 53.8 (-11.2) ps
+     - ``u_port4/u_reset.half_run$_DFF_P_`` to ``u_port4/u_read_control.flag_select[8]$_DFFE_PP_``
+   * - ``u_port5``
+     - 3,904
+     - 104.3 (-14.7) ps
+     - 53.4 (-11.6) ps
+     - ``u_port5/u_reset.half_run$_DFF_P_`` to ``u_port5/u_read_control.flag_select[8]$_DFFE_PP_``
+   * - ``u_port6``
+     - 3,904
+     - 104.3 (-14.7) ps
+     - 53.3 (-11.7) ps
+     - ``u_port6/u_reset.half_run$_DFF_P_`` to ``u_port6/u_read_control.flag_select[8]$_DFFE_PP_``
+   * - ``u_port7``
+     - 3,904
+     - 102.0 (-17.0) ps
+     - 53.3 (-11.7) ps
+     - ``scan_lockup_7_0`` to ``u_port7/u_fifo.entry[4][17]$_DFFE_PP_``
+
 Inter-clock uncertainty of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
