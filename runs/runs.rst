@@ -338,3 +338,23 @@ beside this file.
      - 0
      - n/a
      - top-route-10.rst
+   * - top-checks-2
+     - flat
+     - own checks on top-route-9
+     - +9.0
+     - 0
+     - -9.2 (shift FF)
+     - n/a
+     - n/a
+     - n/a
+     - top-checks-3.rst
+   * - top-checks-3
+     - flat
+     - own checks on top-route-10, all pass
+     - +6.9
+     - 0
+     - +17.2
+     - n/a
+     - n/a
+     - n/a
+     - top-checks-3.rst
