@@ -185,21 +185,20 @@ The partition's views are needed with the top's for flat timing: link
 with ``-path u_port<n>``. Taps and fillers are left out of both netlists, as
 they have supply pins only.
 
-Run handoff-1
+Run handoff-2
 ~~~~~~~~~~~~~
 
-The views in ``build/handoff/`` now are those of run ``handoff-1``, made at
-commit ``df222a3`` from the routed top of run ``top-route-6`` and the routed
-partition of run ``port-route-d14``. Neither layout is final. The top is not
-signed off, and the partition is being rebuilt at 68.04 um wide with a
-per-corner ``clk_half`` offset. When the layouts are replaced, ``make handoff``
-is run again under a new run name, and the figures below are taken from its
-logs in ``build/handoff/logs/``.
+The views in ``build/handoff/`` now are those of run ``handoff-2``, made from
+the routed top of run ``top-route-10`` (commit ``c7465c8``) and the partition
+of run ``port-signoff-65`` (commit ``a4e640a``). The partition is signed off.
+The top's whole sign-off is run ``top-signoff-4``. When a layout is replaced,
+``make handoff`` is run again under a new run name, and the figures below are
+taken from its logs in ``build/handoff/logs/``.
 
 Pins and supplies
 ~~~~~~~~~~~~~~~~~
 
-The top is 523.152 x 220.32 um in run ``handoff-1``.
+The top is 565.92 x 206.01 um (2.75:1) in run ``handoff-2``.
 
 .. list-table::
    :header-rows: 1
@@ -210,14 +209,14 @@ The top is 523.152 x 220.32 um in run ``handoff-1``.
      - Pins of ``rob_top``
    * - west
      - M4
-     - AHB-Lite, ``clk_core`` (y = 109.0 um), ``scan_clk``, ``div_sync``, the
+     - AHB-Lite, ``clk_core`` (y = 82.4 um), ``scan_clk``, ``div_sync``, the
        resets, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
    * - north
-     - M5 and M7
+     - M5, and M7 for part of ``dlv_*`` and ``ack_*``
      - ``egr<n>_in`` above partition ``n``, and ``dlv_*``, ``ack_*`` and
-       ``dlv_ready`` from x = 201 to 286 um
+       ``dlv_ready`` from x = 231.9 to 316.9 um
    * - south
-     - M5 and M7
+     - M5
      - ``lnk<n>_*``, ``lnk<n>_credit`` and ``egr<n>_out`` below partition
        ``n``
 
@@ -226,9 +225,9 @@ The top is 523.152 x 220.32 um in run ``handoff-1``.
 to M7 over the whole die, so chip wires cross the block on M8 and above, and
 the chip grid joins the M7 straps from M8.
 
-The partition is 54 x 89.1 um in run ``handoff-1``, with every pin on M5. The
-north edge has ``iw_*``, ``hb_*``, ``st_*``, ``egr_in``, ``clk_core``
-(x = 26.0 um), ``clk_half`` (x = 27.9 um), the resets, ``test_mode`` and the
+The partition is 65.34 x 73.71 um in run ``handoff-2``, with every pin on M5.
+The north edge has ``iw_*``, ``hb_*``, ``st_*``, ``egr_in``, ``clk_core``
+(x = 31.7 um), ``clk_half`` (x = 33.6 um), the resets, ``test_mode`` and the
 scan pins. The south edge has ``lnk_*``, ``credit`` and ``egr_out``. ``VDD`` and
 ``VSS`` are M6 straps running east to west, 0.288 um wide, with a strap of each
 net every 6.48 um, and the top's M7 straps cross them.
@@ -240,8 +239,8 @@ The chip must deliver ``clk_core`` to the pin with the same arrival as at the
 neighbours' pins, since the insertion delay inside is matched to theirs:
 595 ps for ``clk_core`` and 714 ps for the divided clocks at SS (see "Clocks
 and sync"). Flat, with the partitions' registers counted, run
-``top-checks-1`` measured 585.0 ps, 687.4 ps and 710.0 ps. The view sessions
-of run ``handoff-1`` give these mean arrivals at the top's own registers and
+``top-checks-3`` measured 600.7 ps, 705.8 ps and 725.9 ps. The view sessions
+of run ``handoff-2`` give these mean arrivals at the top's own registers and
 at the partition pins, from the ``clk_core`` pin:
 
 .. list-table::
@@ -254,42 +253,46 @@ at the partition pins, from the ``clk_core`` pin:
      - partition ``clk_core`` pins
      - partition ``clk_half`` pins
    * - SS
-     - 579.1 ps
-     - 698.9 ps
-     - 700.5 ps
-     - 434.9 ps
-     - 562.7 ps
+     - 592.0 ps
+     - 727.6 ps
+     - 715.4 ps
+     - 452.3 ps
+     - 579.0 ps
    * - TT
-     - 426.8 ps
-     - 499.1 ps
-     - 512.3 ps
-     - 328.0 ps
-     - 417.3 ps
+     - 440.4 ps
+     - 521.6 ps
+     - 524.6 ps
+     - 343.6 ps
+     - 429.9 ps
    * - FF
-     - 340.3 ps
-     - 384.9 ps
-     - 405.4 ps
-     - 267.0 ps
-     - 335.6 ps
+     - 354.6 ps
+     - 403.4 ps
+     - 416.1 ps
+     - 281.7 ps
+     - 346.1 ps
 
-These sessions read the SDC without its driving cell. With the BUFx4 driver
-on the ``clk_core`` pin, as sign-off reads it, the registers come about
-10 ps later (``clk_core`` 588.6 ps at SS).
+The offset between the two pins of a partition is 122.3 to 130.2 ps at SS,
+81.8 to 89.5 ps at TT and 59.9 to 67.4 ps at FF. These sessions read the SDC
+without its driving cell. With the BUFx4 driver on the ``clk_core`` pin, as
+sign-off reads it, the registers come about 10 ps later (``clk_core``
+602.5 ps at SS).
 
 In the Liberty views of the top, ``clk_core`` carries the clock-tree arcs
-from the pin to the registers (193 to 726 ps at SS for the fastest input
-slew, the low end being the dividers on their early branch). Every port is
-timed from ``clk_core``, because the divided clocks are made inside. A port
-on ``clk_half`` or ``clk_quarter`` is launched and captured only on the core
-edges of its clock, whose phase ``div_sync`` sets. Paths to and from those
-ports therefore need a multicycle of 2 or 4 core periods for setup, with hold
-checked at the launch edge (``set_multicycle_path 2 -setup`` and
-``1 -hold`` on ``clk_half`` ports, 4 and 3 on ``clk_quarter`` ports), and the
-neighbours must run their divided clocks in the same phase.
+from the pin to the registers (206 to 750 ps at SS on the rising edge for the
+fastest input slew, the low end being the dividers on their early branch).
+Every port is timed from ``clk_core``, because the divided clocks are made
+inside. A port on ``clk_half`` or ``clk_quarter`` is launched and captured
+only on the core edges of its clock, whose phase ``div_sync`` sets. Paths to
+and from those ports therefore need a multicycle of 2 or 4 core periods for
+setup, with hold checked at the launch edge (``set_multicycle_path 2 -setup``
+and ``1 -hold`` on ``clk_half`` ports, 4 and 3 on ``clk_quarter`` ports), and
+the neighbours must run their divided clocks in the same phase.
 
 In the partition's views, ``clk_core`` and ``clk_half`` each carry their own
-clock-tree arcs. At SS its registers lie 116 to 142 ps behind the ``clk_core``
-pin and 92 to 124 ps behind the ``clk_half`` pin (run ``port-route-d14``).
+clock-tree arcs, and ``clk_half`` is taken to reach its pin 119 ps after
+``clk_core`` at SS, 90 ps at TT and 65 ps at FF. At SS the partition's
+registers lie 115 to 143 ps behind the ``clk_core`` pin and 93 to 123 ps
+behind the ``clk_half`` pin on the rising edge (run ``port-signoff-65``).
 
 Constraints
 ~~~~~~~~~~~
@@ -311,8 +314,29 @@ and no longer read it. A comment in place of the helper lists the registers.
   ``set_driving_cell`` lines, because the driving cell's delay would otherwise
   count into every arc.
 
-In run ``handoff-1`` each shipped file gave the same worst setup and hold slack
-as the committed file with the helper, on the same layout.
+In the sessions of run ``handoff-2`` that wrote the shipped files, the
+committed files with the helper gave these worst slacks at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup (ps)
+     - Hold (ps)
+   * - ``rob_port`` func
+     - +9.00
+     - +50.56
+   * - ``rob_port`` shift
+     - +931.14
+     - +49.79
+   * - ``rob_top`` func
+     - +5.85
+     - +46.40
+   * - ``rob_top`` shift
+     - +322.09
+     - +46.39
+
+The shipped files of run ``handoff-2`` have not been read back on their own.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,20 +348,23 @@ What the views leave out
   estimate. That model has no supply pins, so a timer that links
   ``rob_top.pg.v`` warns that the SRAMs' ``VDD`` and ``VSS`` are not found.
 * The PDK's extraction rules hold one RC model, so a level's three SPEF files
-  carry the same parasitics. The top's are extracted once a corner and differ
-  only in how one net is split into nodes and in rounding, and the
-  partition's are copies of its one extraction.
+  carry the same parasitics. The top's are extracted once a corner. In run
+  ``handoff-2`` the slow and fast files differ in 30 of 93,333 nets, only in
+  how a net is split into nodes and in rounding, with the same total
+  capacitance on each. The partition's files are copies of its one
+  extraction.
 * The Liberty views are of ``func`` mode. Shift timing needs the netlists,
   the SPEF and the ``shift`` constraints.
 * The Liberty views leave out path exceptions that end on a pin. The top's
   bound on ``rst_quarter_n`` into the full-reset synchronizer is therefore
   timed in the view as an ordinary path into a ``clk_core`` register, which
-  is tighter (setup 511 ps and hold 540 ps against ``clk_core`` at SS).
+  is tighter (setup 624 to 658 ps and hold 565 to 570 ps against
+  ``clk_core`` at SS for the fastest slews).
 * The LEF abstracts carry no antenna data, and there is no IR-drop or
-  electromigration view. The top's IR drop has not been measured.
-* The views of run ``handoff-1`` are not signed off. The top's open items
-  (shift-mode hold, the port buffers, the aspect ratio and four fast-corner
-  partition crossings) stand in ``signoff/pending``.
+  electromigration view. The top's IR drop is checked in its whole
+  sign-off (run ``top-signoff-4``).
+* The top of run ``handoff-2`` is not signed off. Its open items (shift-mode
+  hold and the port buffers) stand in ``signoff/pending``.
 
 Scan
 ----
@@ -348,8 +375,8 @@ by location and grouped by clock tree, with a lockup latch (``DLLx1``) where a
 chain changes tree and after the divider registers. Each top chain is planned
 to pass through one partition's two chains and the top registers near it.
 Inside a partition the ``clk_core`` chain has 627 flops and the ``clk_half``
-chain 3,340, and neither needs a lockup latch (run ``port-route-d14``). The
-lengths of the top's chains are set when the top is stitched.
+chain 3,340. Each top chain holds 1,427 to 1,488 top flops and one
+partition's two chains, 5,394 to 5,455 flops in all (run ``top-checks-3``).
 
 .. list-table::
    :header-rows: 1

@@ -358,3 +358,13 @@ beside this file.
      - n/a
      - n/a
      - top-checks-3.rst
+   * - handoff-2
+     - both
+     - hand-off views of top-route-10 and port-signoff-65
+     - +5.9 (top), +9.0 (partition)
+     - n/a
+     - +46.4 (top), +49.8 (partition)
+     - n/a
+     - n/a
+     - n/a
+     - handoff-2.rst
