@@ -310,7 +310,8 @@ eleven findings on the floorplan, the clocks and the open items.
      - Hold was repaired in functional mode only.
      - The shift mode's scenes are loaded beside the functional ones for the
        hold repairs after the tree and on global routes.
-     - ``top-fp-a5``; sign-off of the routed top settles it.
+     - ``top-signoff-3``: shift hold +40.0, +21.8 and +13.5 ps at SS, TT
+       and FF on ``top-route-9``. Fixed.
    * - F7
      - The partition kept the 119 ps pin offset at FF, where the trees give
        63 to 74 ps.
