@@ -368,3 +368,13 @@ beside this file.
      - n/a
      - n/a
      - handoff-2.rst
+   * - top-signoff-3
+     - rob_top
+     - whole sign-off of top-route-9, stopped
+     - -7.9
+     - -7.9 ps
+     - +13.5
+     - n/a
+     - 0
+     - n/a
+     - top-signoff-3.rst
