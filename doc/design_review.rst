@@ -304,8 +304,8 @@ eleven findings on the floorplan, the clocks and the open items.
      - A buffer beside the pin for each port that meets the top's own logic
        (410), none on ports that reach only partition pins, none on the clock
        ports, whose trees start there.
-     - ``top-fp-a5``; the sign-off electrical check of the routed top settles
-       it.
+     - ``top-signoff-4b``: electrical 13 of 13 items pass on
+       ``top-route-10``. Fixed.
    * - F6
      - Hold was repaired in functional mode only.
      - The shift mode's scenes are loaded beside the functional ones for the

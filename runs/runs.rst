@@ -378,3 +378,23 @@ beside this file.
      - 0
      - n/a
      - top-signoff-3.rst
+   * - top-signoff-4
+     - rob_top
+     - whole sign-off of top-route-10, audit not ended
+     - +8.9
+     - 0
+     - +16.9
+     - n/a
+     - 0
+     - n/a
+     - top-signoff-4.rst
+   * - top-signoff-4b
+     - rob_top
+     - sign-off --only slack,electrical
+     - +8.9
+     - 0
+     - +16.9
+     - n/a
+     - n/a
+     - n/a
+     - top-signoff-4.rst

@@ -60,3 +60,14 @@ once, at its start, so its verdict cannot show that.
      - +16.9 ps
 
 The static IR drop was 0.44% on VDD and 0.47% on VSS, against 2%.
+
+The same layout was then run with ``--only slack,electrical`` and the empty
+pending list (run ``top-signoff-4b``, its own ``--out``)::
+
+   PASS  electrical   13 of 13 items passed, 2148 s
+   PASS  slack        36 of 36 items passed, 2150 s
+   SIGNOFF PARTIAL rob_top (not signed off): 2 passed; not run: lock, design, bench, ...
+
+When the release was made, ``top-signoff-4`` was still in its timing audit.
+Clocks, sdc, constrained, exceptions, routing, levels, goals and record had not
+reported, so the run has no verdict line here, and the top is not signed off.
