@@ -1,4 +1,4 @@
-set out build/rob_top/synth
+set out [expr {[info exists ::env(TOP_OUT)] ? $::env(TOP_OUT) : "build/rob_top"}]/synth
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 file mkdir $out
@@ -18,7 +18,12 @@ foreach vt {RVT LVT} {
 }
 read_liberty $cell_libs
 read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
-if {[info exists ::env(PORT_LIB)] && [file exists $::env(PORT_LIB)]} {
+# The partition's slow view, when PORT_LIB names it, must be there. Only the stand-in netlist is made without.
+if {[info exists ::env(PORT_LIB)]} {
+    if {![file exists $::env(PORT_LIB)]} {
+        puts "Error: partition view $::env(PORT_LIB) is not there"
+        exit 1
+    }
     read_liberty $::env(PORT_LIB)
 }
 
