@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .PHONY: FORCE help ci function-top function-port model port synth-port floorplan-port scan-port pins-port pdn-port gpl-port \
         place-port abstract-port image-port check-port equiv-port early-port cts-port route-port final-port gds-port \
         views-port signoff-port \
-        signoff versions clean-port
+        signoff release versions clean-port
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
@@ -47,13 +47,15 @@ $(PORT_NETLIST): $(PORT_OUT)/synth.hash
 	@grep '^Note: \[FLOW-040\]' $(PORT_OUT)/logs/synth.log
 
 # LAYOUT STAGES
-# Each stage reads the database of the one before, and writes its own database and DEF. Its stamp holds
-# the previous DEF, its script and the shared setup, so an edit reruns that stage and those after it.
+# Each stage reads the database of the one before, and writes its own database and DEF, and some a netlist
+# that other rules read. Its stamp holds the previous DEF, its script and the shared setup, so an edit reruns
+# that stage and those after it.
+# $(1) stage, $(2) DEF before, $(3) more inputs, $(4) more outputs
 define port_stage
-$(PORT_OUT)/$(1).hash: $(2) FORCE
+$(PORT_OUT)/$(1).hash: $(2) $(3) FORCE
 	$$(call hash_stamp,$$@,$(2) $(PORT_FLOW)/$(1).tcl $(PORT_SETUP) $(3))
 
-$(PORT_OUT)/$(1).odb $(PORT_OUT)/$(1).def &: $(PORT_OUT)/$(1).hash
+$(PORT_OUT)/$(1).odb $(PORT_OUT)/$(1).def $(4) &: $(PORT_OUT)/$(1).hash
 	@mkdir -p $(PORT_OUT)/logs
 	$$(call pnr,$(PORT_FLOW)/$(1).tcl,$(PORT_OUT)/logs/$(1).log)
 endef
@@ -62,14 +64,14 @@ $(eval $(call port_stage,floorplan,$(PORT_NETLIST)))
 $(eval $(call port_stage,scan,$(PORT_OUT)/floorplan.def))
 $(eval $(call port_stage,pins,$(PORT_OUT)/scan.def))
 $(eval $(call port_stage,pdn,$(PORT_OUT)/pins.def))
-$(eval $(call port_stage,gpl,$(PORT_OUT)/pdn.def,$(PORT_FLOW)/stitch.tcl))
-$(eval $(call port_stage,place,$(PORT_OUT)/gpl.def))
+$(eval $(call port_stage,gpl,$(PORT_OUT)/pdn.def,$(PORT_FLOW)/stitch.tcl,$(PORT_OUT)/gpl.v))
+$(eval $(call port_stage,place,$(PORT_OUT)/gpl.def,,$(PORT_OUT)/place.v))
 
 # The stages from the clock tree on load both corners and the layout tool's own settings.
 PORT_LATE_SETUP := $(PORT_FLOW)/corners.tcl $(PNR_SETTINGS)
 $(eval $(call port_stage,cts,$(PORT_OUT)/place.def,$(PORT_LATE_SETUP)))
 $(eval $(call port_stage,route,$(PORT_OUT)/cts.def,$(PORT_LATE_SETUP)))
-$(eval $(call port_stage,final,$(PORT_OUT)/route.def,$(PORT_LATE_SETUP)))
+$(eval $(call port_stage,final,$(PORT_OUT)/route.def,$(PORT_LATE_SETUP),$(PORT_OUT)/final.v))
 
 # EXTRACTION AND FINAL TIMING
 $(PORT_OUT)/report.hash: $(PORT_OUT)/final.def FORCE
@@ -156,11 +158,21 @@ early-port: $(PORT_OUT)/gpl.def
 	signoff run signoff/rob_port.toml --early $(PORT_OUT)/gpl.def
 
 # SIGN-OFF
+# SIGNOFF_FLAGS passes options to the sign-off command of every level. The release target builds the same as
+# signoff and applies the release bars, under which an open item fails.
+# SIGNOFF_JOBS pins the cores of each level's run, so that one level's run and the other level's layout
+# stages (four threads) fit the machine side by side under make -j2.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 10
+
 signoff-port: $(PORT_NETLIST) $(PORT_OUT)/final.def $(PORT_OUT)/final.gds views-port
-	signoff run signoff/rob_port.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/rob_port.toml
 
 # Other fragments add the levels that they sign off to SIGNOFF_TARGETS.
 signoff: signoff-port $(SIGNOFF_TARGETS)
+
+release: SIGNOFF_FLAGS := --release
+release: signoff
 
 # CONTINUOUS INTEGRATION
 # Other fragments add their checks to CI_TARGETS.

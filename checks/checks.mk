@@ -183,7 +183,10 @@ check-scan-shift: $(addprefix check-scan-shift-,$(patsubst rob_%,%,$(CHECK_LEVEL
 SIGNOFF_CHECKS := check-flat-timing check-clocks check-scan-shift check-floorplan-top check-slvt-top \
 	check-control-x
 
-signoff-checks:
+# The routed files of both levels are its prerequisites, so that under make -j no check starts before the
+# layouts that it reads are made.
+signoff-checks: $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF) $(CHECK_PORT_DEF) $(CHECK_PORT_START_DEF) \
+        $(CHECK_TOP_FINAL) $(CHECK_TOP_SPEF) $(CHECK_TOP_DEF) $(CHECK_TOP_START_DEF)
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \

@@ -1,5 +1,5 @@
 .PHONY: synth-top estimate-top floorplan-top scan-top macros-top pins-top power-top place-top cts-top groute-top route-top fill-top \
-        final-top gds-top signoff-top image-top early-top early-top-netlist top clean-top
+        final-top gds-top signoff-top image-top early-top early-top-netlist top clean-top standin-floorplan-top
 
 # TOP SOURCES
 TOP_OUT := $(BUILD)/rob_top
@@ -9,60 +9,80 @@ TOP_PACKAGES := $(sort $(wildcard rtl/common/*_pkg.sv rtl/port/*_pkg.sv rtl/top/
 TOP_RTL := $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(sort $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv)))
 TOP_NETLIST := $(TOP_OUT)/synth/rob_top.v
 TOP_SETUP := $(TOP_FLOW)/settings.tcl $(TOP_SDC) tools/tools.mk tools/top.mk
-TOP_PORT_VIEWS := $(wildcard $(BUILD)/rob_port/abstract/rob_port.lef $(BUILD)/rob_port/abstract/rob_port_slow.lib)
+
+# PARTITION VIEWS
+# The signed-off top is built on the routed partition's abstract and Liberty views. They are real
+# prerequisites, made by the partition's own rules, so that a change to the partition reruns the top in the same
+# call, and no order of jobs under make -j reaches the top before them. The paths are spelled out, since the
+# partition's own variables are set after this file is read.
+TOP_PORT_ABSTRACT := $(BUILD)/rob_port/abstract
+TOP_PORT_VIEWS := $(TOP_PORT_ABSTRACT)/rob_port.lef $(TOP_PORT_ABSTRACT)/rob_port_slow.lib
+TOP_PORT_CORNER_VIEWS := $(TOP_PORT_VIEWS) $(TOP_PORT_ABSTRACT)/rob_port_fast.lib
 
 # SYNTHESIS
-# The partitions are black boxes, timed by their slow view where it exists.
-$(TOP_OUT)/synth.hash: FORCE
+# The partitions are black boxes, timed by their slow view.
+$(TOP_OUT)/synth.hash: $(TOP_PORT_VIEWS) FORCE
 	$(call hash_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth_rob_top.tcl tools/top.mk $(TOP_PORT_VIEWS),$(TOP_RTL))
 
 $(TOP_NETLIST): $(TOP_OUT)/synth.hash
 	@mkdir -p $(TOP_OUT)/logs
-	PORT_LIB=$(BUILD)/rob_port/abstract/rob_port_slow.lib $(TOP_SYNTH_RUN) > $(TOP_OUT)/logs/synth.log 2>&1
-
-# PARTITION STAND-IN
-# Until the partition's abstract exists, the floorplan reads a LEF and Liberty made from its RTL ports.
-$(TOP_OUT)/estimate/rob_port.ports.json: $(TOP_RTL)
-	@mkdir -p $(@D)
-	$(TOP_PORTS_RUN) -o $@ $(filter rtl/common/% rtl/port/%,$(TOP_RTL)) > /dev/null
-
-$(TOP_OUT)/estimate/rob_port.lef: $(TOP_OUT)/estimate/rob_port.ports.json $(TOP_FLOW)/port_estimate.tcl
-	tclsh $(TOP_FLOW)/port_estimate.tcl $< $(@D)
-
-# The partition's views are hashed but never made from here, so that this flow does not run the partition's.
-TOP_PORT_ESTIMATE := $(if $(TOP_PORT_VIEWS),,$(TOP_OUT)/estimate/rob_port.lef)
+	PORT_LIB=$(TOP_PORT_ABSTRACT)/rob_port_slow.lib $(TOP_SYNTH_RUN) > $(TOP_OUT)/logs/synth.log 2>&1
 
 # LAYOUT STAGES
-# Each stage reads the database of the one before and writes its own.
+# Each stage reads the database of the one before and writes its own. Every file that a stage writes and
+# another rule or the sign-off configuration reads is an output of that stage, made with its database. The
+# stage's stamp holds its inputs, its script, the shared setup and the partition views that it reads.
+# $(1) stage, $(2) database before, $(3) more inputs, $(4) more outputs
 define top_stage
-$(TOP_OUT)/$(1).hash: $(2) FORCE
+$(TOP_OUT)/$(1).hash: $(2) $(3) $(TOP_SETUP) FORCE
 	$$(call hash_stamp,$$@,$(2) $(TOP_FLOW)/$(1).tcl $(TOP_SETUP) $(3))
 
-$(TOP_OUT)/$(1).odb: $(TOP_OUT)/$(1).hash
+$(TOP_OUT)/$(1).odb $(4) &: $(TOP_OUT)/$(1).hash
 	@mkdir -p $(TOP_OUT)/logs
 	$$(call pnr,$(TOP_FLOW)/$(1).tcl,$(TOP_OUT)/logs/$(1).log)
 endef
 
-$(eval $(call top_stage,floorplan,$(TOP_NETLIST) $(TOP_PORT_ESTIMATE),$(TOP_PORT_VIEWS)))
-$(eval $(call top_stage,scan,$(TOP_OUT)/floorplan.odb))
-$(eval $(call top_stage,macros,$(TOP_OUT)/scan.odb))
-$(eval $(call top_stage,pins,$(TOP_OUT)/macros.odb))
-$(eval $(call top_stage,power,$(TOP_OUT)/pins.odb))
-$(eval $(call top_stage,place,$(TOP_OUT)/power.odb,$(TOP_FLOW)/stitch.tcl))
+$(eval $(call top_stage,floorplan,$(TOP_NETLIST),$(TOP_PORT_VIEWS)))
+$(eval $(call top_stage,scan,$(TOP_OUT)/floorplan.odb,$(TOP_PORT_VIEWS)))
+$(eval $(call top_stage,macros,$(TOP_OUT)/scan.odb,$(TOP_PORT_VIEWS)))
+$(eval $(call top_stage,pins,$(TOP_OUT)/macros.odb,$(TOP_PORT_VIEWS)))
+$(eval $(call top_stage,power,$(TOP_OUT)/pins.odb,$(TOP_PORT_VIEWS)))
+$(eval $(call top_stage,place,$(TOP_OUT)/power.odb,$(TOP_FLOW)/stitch.tcl $(TOP_PORT_VIEWS),$(TOP_OUT)/place.def))
 
 # The stages from the clock tree on load both corners, both modes, the clock procedures and the router's own
 # settings.
-TOP_LATE_SETUP := $(TOP_FLOW)/clocks.tcl constraints/rob_top.shift.sdc $(PNR_SETTINGS)
-$(eval $(call top_stage,cts,$(TOP_OUT)/place.odb,$(TOP_LATE_SETUP)))
+TOP_LATE_SETUP := $(TOP_FLOW)/clocks.tcl constraints/rob_top.shift.sdc $(PNR_SETTINGS) $(TOP_PORT_CORNER_VIEWS)
+$(eval $(call top_stage,cts,$(TOP_OUT)/place.odb,$(TOP_LATE_SETUP),$(TOP_OUT)/cts.def))
 $(eval $(call top_stage,groute,$(TOP_OUT)/cts.odb,$(TOP_LATE_SETUP)))
-$(eval $(call top_stage,route,$(TOP_OUT)/groute.odb,$(TOP_LATE_SETUP)))
+$(eval $(call top_stage,route,$(TOP_OUT)/groute.odb,$(TOP_LATE_SETUP),$(TOP_OUT)/route.def))
 $(eval $(call top_stage,fill,$(TOP_OUT)/route.odb,$(TOP_LATE_SETUP)))
 
 # The final stage is an ECO on the routed and filled layout, which repairs the last misses on extracted wires.
-$(eval $(call top_stage,final,$(TOP_OUT)/fill.odb,$(TOP_LATE_SETUP)))
+# It writes the layout that sign-off reads (DEF), the netlist that the own checks and the hand-off read, and the
+# extracted wires of the filled layout that it repaired on.
+$(eval $(call top_stage,final,$(TOP_OUT)/fill.odb,$(TOP_LATE_SETUP),$(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/fill.spef))
+
+# PARTITION STAND-IN, BEFORE THE PARTITION HAS VIEWS
+# Only for the time before the partition is routed: a floorplan of its own folder, on a LEF and Liberty made
+# from the partition's RTL ports and a netlist synthesized without the partition's timing. Nothing of the
+# signed-off flow reads this folder.
+TOP_STANDIN := $(BUILD)/rob_top_standin
+
+$(TOP_STANDIN)/estimate/rob_port.ports.json: $(TOP_RTL)
+	@mkdir -p $(@D)
+	$(TOP_PORTS_RUN) -o $@ $(filter rtl/common/% rtl/port/%,$(TOP_RTL)) > /dev/null
+
+$(TOP_STANDIN)/estimate/rob_port.lef: $(TOP_STANDIN)/estimate/rob_port.ports.json $(TOP_FLOW)/port_estimate.tcl
+	tclsh $(TOP_FLOW)/port_estimate.tcl $< $(@D)
+
+standin-floorplan-top: $(TOP_STANDIN)/estimate/rob_port.lef
+	@mkdir -p $(TOP_STANDIN)/logs
+	TOP_OUT=$(TOP_STANDIN) $(TOP_SYNTH_RUN) > $(TOP_STANDIN)/logs/synth.log 2>&1
+	TOP_OUT=$(TOP_STANDIN) TOP_PORT_STANDIN=1 $(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_STANDIN)/logs/floorplan.log)
+	@grep '^floorplan:' $(TOP_STANDIN)/logs/floorplan.log
 
 synth-top: $(TOP_NETLIST)
-estimate-top: $(TOP_OUT)/estimate/rob_port.lef
+estimate-top: $(TOP_STANDIN)/estimate/rob_port.lef
 floorplan-top: $(TOP_OUT)/floorplan.odb
 scan-top: $(TOP_OUT)/scan.odb
 macros-top: $(TOP_OUT)/macros.odb
@@ -94,7 +114,7 @@ TOP_GDS_OPTIONS := -rd tech_file=$(TOP_PLATFORM)/KLayout/asap7.lyt \
     -rd gds_files="$(addprefix $(TOP_PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds) $(abspath $(TOP_PORT_OUT)/final.gds)" \
     -rd black_box_cells="fakeram_256x128 fakeram_256x64"
 
-$(TOP_OUT)/gds.hash: $(TOP_OUT)/final.odb $(TOP_PORT_OUT)/final.gds FORCE
+$(TOP_OUT)/gds.hash: $(TOP_OUT)/final.def $(TOP_PORT_OUT)/final.gds FORCE
 	$(call hash_stamp,$@,$(TOP_OUT)/final.def $(TOP_PORT_OUT)/final.gds $(TOP_FLOW)/gds.py,$(TOP_GDS_OPTIONS))
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/gds.hash
@@ -107,7 +127,7 @@ gds-top: $(TOP_OUT)/final.gds
 # SIGN-OFF
 # The top reads the partition's routed GDS and its views, so both levels are built first.
 signoff-top: $(TOP_NETLIST) $(TOP_OUT)/final.def $(TOP_OUT)/final.gds $(TOP_OUT)/final.spef views-port
-	signoff run signoff/rob_top.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/rob_top.toml
 
 SIGNOFF_TARGETS += signoff-top
 

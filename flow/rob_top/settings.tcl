@@ -1,6 +1,7 @@
 # PATHS
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build build/rob_top
+# The build folder is build/rob_top; the stand-in floorplan, made before the partition has views, names its own.
+set build [expr {[info exists ::env(TOP_OUT)] ? $::env(TOP_OUT) : "build/rob_top"}]
 set port_abstract build/rob_port/abstract
 set port_estimate $build/estimate
 set_thread_count 4
@@ -25,15 +26,22 @@ proc cell_libs {corner} {
 set sram_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
 set slow_libs [concat [cell_libs SS] $sram_libs]
 
-# The partition is read by its abstract once it exists, else by the stand-in built from its RTL ports.
-if {[file exists $port_abstract/rob_port.lef]} {
-    set port_lef $port_abstract/rob_port.lef
-    set port_slow_lib $port_abstract/rob_port_slow.lib
-    set port_fast_lib $port_abstract/rob_port_fast.lib
-} else {
+# The partition is read by its routed abstract and Liberty views. Only the stand-in floorplan, asked for by
+# TOP_PORT_STANDIN, reads the LEF and Liberty built from its RTL ports. A missing view stops the stage.
+if {[info exists ::env(TOP_PORT_STANDIN)] && $::env(TOP_PORT_STANDIN) eq "1"} {
     set port_lef $port_estimate/rob_port.lef
     set port_slow_lib $port_estimate/rob_port.lib
     set port_fast_lib $port_estimate/rob_port.lib
+} else {
+    set port_lef $port_abstract/rob_port.lef
+    set port_slow_lib $port_abstract/rob_port_slow.lib
+    set port_fast_lib $port_abstract/rob_port_fast.lib
+}
+foreach view [list $port_lef $port_slow_lib $port_fast_lib] {
+    if {![file exists $view]} {
+        puts "Error: partition view $view is not there"
+        exit 1
+    }
 }
 
 # The x1p and xp cells (hold buffers among them) are barred as in synthesis, and so is DFFHQx4, which has no
