@@ -178,7 +178,7 @@ release: signoff
 # Other fragments add their checks to CI_TARGETS.
 # The flow's own check-port overlaps check-floorplan-port, which has been seen to fail on bad inputs,
 # so CI runs the latter.
-CI_TARGETS += gpl-port equiv-port early-port early-top-netlist function-top function-port
+CI_TARGETS += gpl-port equiv-port early-port early-top-standin function-top function-port
 ci: $(CI_TARGETS)
 
 # FUNCTION CHECKS

@@ -1,5 +1,5 @@
 .PHONY: synth-top estimate-top floorplan-top scan-top macros-top pins-top power-top place-top cts-top groute-top route-top fill-top \
-        final-top gds-top signoff-top image-top early-top early-top-netlist top clean-top standin-floorplan-top
+        final-top gds-top signoff-top image-top early-top early-top-netlist top clean-top standin-floorplan-top early-top-standin picture-top
 
 # TOP SOURCES
 TOP_OUT := $(BUILD)/rob_top
@@ -63,10 +63,15 @@ $(eval $(call top_stage,fill,$(TOP_OUT)/route.odb,$(TOP_LATE_SETUP)))
 $(eval $(call top_stage,final,$(TOP_OUT)/fill.odb,$(TOP_LATE_SETUP),$(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/fill.spef))
 
 # PARTITION STAND-IN, BEFORE THE PARTITION HAS VIEWS
-# Only for the time before the partition is routed: a floorplan of its own folder, on a LEF and Liberty made
-# from the partition's RTL ports and a netlist synthesized without the partition's timing. Nothing of the
-# signed-off flow reads this folder.
+# Only for the time before the partition is routed: a netlist synthesized without the partition's timing, a LEF
+# and Liberty made from the partition's RTL ports, and from them a floorplan and an early constraint check, all in
+# a folder of their own. Nothing of the signed-off flow reads this folder.
 TOP_STANDIN := $(BUILD)/rob_top_standin
+TOP_STANDIN_NETLIST := $(TOP_STANDIN)/synth/rob_top.v
+
+$(TOP_STANDIN_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth_rob_top.tcl tools/top.mk
+	@mkdir -p $(TOP_STANDIN)/logs
+	TOP_OUT=$(TOP_STANDIN) $(TOP_SYNTH_RUN) > $(TOP_STANDIN)/logs/synth.log 2>&1
 
 $(TOP_STANDIN)/estimate/rob_port.ports.json: $(TOP_RTL)
 	@mkdir -p $(@D)
@@ -75,11 +80,15 @@ $(TOP_STANDIN)/estimate/rob_port.ports.json: $(TOP_RTL)
 $(TOP_STANDIN)/estimate/rob_port.lef: $(TOP_STANDIN)/estimate/rob_port.ports.json $(TOP_FLOW)/port_estimate.tcl
 	tclsh $(TOP_FLOW)/port_estimate.tcl $< $(@D)
 
-standin-floorplan-top: $(TOP_STANDIN)/estimate/rob_port.lef
-	@mkdir -p $(TOP_STANDIN)/logs
-	TOP_OUT=$(TOP_STANDIN) $(TOP_SYNTH_RUN) > $(TOP_STANDIN)/logs/synth.log 2>&1
+standin-floorplan-top: $(TOP_STANDIN_NETLIST) $(TOP_STANDIN)/estimate/rob_port.lef
 	TOP_OUT=$(TOP_STANDIN) TOP_PORT_STANDIN=1 $(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_STANDIN)/logs/floorplan.log)
 	@grep '^floorplan:' $(TOP_STANDIN)/logs/floorplan.log
+
+# The estimate has one view, not one a corner, so the early check reads no Liberty for the partition: sign-off
+# then says that the partition's paths were not judged.
+early-top-standin: $(TOP_STANDIN_NETLIST) $(TOP_STANDIN)/estimate/rob_port.lef
+	signoff run signoff/rob_top.toml --early $(TOP_STANDIN_NETLIST) -D port_views=$(TOP_STANDIN)/estimate \
+	    --out $(BUILD)/signoff/rob_top.standin
 
 synth-top: $(TOP_NETLIST)
 estimate-top: $(TOP_STANDIN)/estimate/rob_port.lef
@@ -137,11 +146,20 @@ $(TOP_OUT)/placed.png: $(TOP_OUT)/place.odb $(TOP_FLOW)/image.tcl
 
 image-top: $(TOP_OUT)/placed.png
 
+# The README's picture of the routed top, committed with its generator flow/picture.tcl; it needs ImageMagick.
+doc/images/layout.png: $(TOP_OUT)/final.def $(TOP_PORT_VIEWS) flow/picture.tcl
+	@mkdir -p $(TOP_OUT)/logs
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_OUT)/logs/picture.log 2>&1
+	@grep '^picture:' $(TOP_OUT)/logs/picture.log
+
+picture-top: doc/images/layout.png
+
 # EARLY SIGN-OFF
 early-top: $(TOP_OUT)/place.odb
 	signoff run signoff/rob_top.toml --early $(TOP_OUT)/place.def
 
-early-top-netlist: $(TOP_NETLIST)
+# The synthesized top on the routed partition's views; continuous integration runs the stand-in's instead.
+early-top-netlist: $(TOP_NETLIST) views-port
 	signoff run signoff/rob_top.toml --early $(TOP_NETLIST)
 
 clean-top:
