@@ -185,20 +185,24 @@ The partition's views are needed with the top's for flat timing: link
 with ``-path u_port<n>``. Taps and fillers are left out of both netlists, as
 they have supply pins only.
 
-Run handoff-2
+Run handoff-3
 ~~~~~~~~~~~~~
 
-The views in ``build/handoff/`` now are those of run ``handoff-2``, made from
-the routed top of run ``top-route-10`` (commit ``c7465c8``) and the partition
-of run ``port-signoff-65`` (commit ``a4e640a``). The partition is signed off.
-The top's whole sign-off is run ``top-signoff-4``. When a layout is replaced,
-``make handoff`` is run again under a new run name, and the figures below are
-taken from its logs in ``build/handoff/logs/``.
+The views in ``build/handoff/`` of the release are those of run
+``handoff-3``: ``make handoff`` on the build of the release run
+``signoff-clean-2``, a clean checkout of commit ``86ad7c2`` in which one
+``make -j2 release`` built both levels, ran the own checks and the sign-off
+of each level. 22 of its 24
+files are the same bytes as those of run ``handoff-2``, and the two GDS files
+differ only in the dates of their headers, and its sessions logged the same
+figures, which are given below. When a layout is replaced, ``make
+handoff`` is run again under a new run name, and the figures below are taken
+from its logs in ``build/handoff/logs/``.
 
 Pins and supplies
 ~~~~~~~~~~~~~~~~~
 
-The top is 565.92 x 206.01 um (2.75:1) in run ``handoff-2``.
+The top is 565.92 x 206.01 um (2.75:1) in run ``handoff-3``.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +229,7 @@ The top is 565.92 x 206.01 um (2.75:1) in run ``handoff-2``.
 to M7 over the whole die, so chip wires cross the block on M8 and above, and
 the chip grid joins the M7 straps from M8.
 
-The partition is 65.34 x 73.71 um in run ``handoff-2``, with every pin on M5.
+The partition is 65.34 x 73.71 um in run ``handoff-3``, with every pin on M5.
 The north edge has ``iw_*``, ``hb_*``, ``st_*``, ``egr_in``, ``clk_core``
 (x = 31.7 um), ``clk_half`` (x = 33.6 um), the resets, ``test_mode`` and the
 scan pins. The south edge has ``lnk_*``, ``credit`` and ``egr_out``. ``VDD`` and
@@ -240,7 +244,7 @@ neighbours' pins, since the insertion delay inside is matched to theirs:
 595 ps for ``clk_core`` and 714 ps for the divided clocks at SS (see "Clocks
 and sync"). Flat, with the partitions' registers counted, run
 ``top-checks-3`` measured 600.7 ps, 705.8 ps and 725.9 ps. The view sessions
-of run ``handoff-2`` give these mean arrivals at the top's own registers and
+of run ``handoff-3`` give these mean arrivals at the top's own registers and
 at the partition pins, from the ``clk_core`` pin:
 
 .. list-table::
@@ -314,7 +318,7 @@ and no longer read it. A comment in place of the helper lists the registers.
   ``set_driving_cell`` lines, because the driving cell's delay would otherwise
   count into every arc.
 
-In the sessions of run ``handoff-2`` that wrote the shipped files, the
+In the sessions of run ``handoff-3`` that wrote the shipped files, the
 committed files with the helper gave these worst slacks at SS:
 
 .. list-table::
@@ -336,7 +340,7 @@ committed files with the helper gave these worst slacks at SS:
      - +322.09
      - +46.39
 
-The shipped files of run ``handoff-2`` have not been read back on their own.
+The shipped files of run ``handoff-3`` have not been read back on their own.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,7 +353,7 @@ What the views leave out
   ``rob_top.pg.v`` warns that the SRAMs' ``VDD`` and ``VSS`` are not found.
 * The PDK's extraction rules hold one RC model, so a level's three SPEF files
   carry the same parasitics. The top's are extracted once a corner. In run
-  ``handoff-2`` the slow and fast files differ in 30 of 93,333 nets, only in
+  ``handoff-3`` the slow and fast files differ in 30 of 93,333 nets, only in
   how a net is split into nodes and in rounding, with the same total
   capacitance on each. The partition's files are copies of its one
   extraction.
@@ -362,9 +366,10 @@ What the views leave out
   ``clk_core`` at SS for the fastest slews).
 * The LEF abstracts carry no antenna data, and there is no IR-drop or
   electromigration view. The top's IR drop is checked in its whole
-  sign-off (run ``top-signoff-4``).
-* The top of run ``handoff-2`` is not signed off. Its open items (shift-mode
-  hold and the port buffers) stand in ``signoff/pending``.
+  sign-off (run ``signoff-clean-2``).
+* The partition is signed off with the release bars in run
+  ``signoff-clean-2``. The top's sign-off in that run is recorded in
+  ``runs/signoff-clean-2.rst``; ``signoff/pending`` is empty.
 
 Scan
 ----

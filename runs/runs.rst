@@ -398,3 +398,33 @@ beside this file.
      - n/a
      - n/a
      - top-signoff-4.rst
+   * - make-graph-1
+     - both
+     - make -n signoff on an empty build (fails on d8487de, passes on 0099b6e)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - make-graph-1.rst
+   * - signoff-clean-1
+     - both
+     - make -j2 release on a clean clone of 0099b6e; rob_port SIGNOFF PASS, own checks pass; stopped in the top's sign-off
+     - +3.95 (top flow)
+     - 0
+     - +17.16 (top flow)
+     - n/a
+     - 0
+     - n/a
+     - signoff-clean-1.rst
+   * - handoff-3
+     - both
+     - hand-off views of the release build (86ad7c2)
+     - +5.85 (top func)
+     - n/a
+     - +46.40
+     - n/a
+     - n/a
+     - n/a
+     - handoff-3.rst
