@@ -413,3 +413,45 @@ were then those of run ``top-fp-a1``.
      - The specification still describes the old floorplan and size.
      - Rewritten (*Floorplan as built*, *Die*).
      - none needed
+
+Review of the build rules
+-------------------------
+
+In a clean clone of commit ``d8487de``, ``make -j2 signoff`` stopped at
+once (``No rule to make target 'build/rob_top/final.def'``). Four findings on
+the build rules followed, fixed with no change to the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 32 22
+
+   * - ID
+     - Case
+     - Outcome
+     - Runs
+   * - R1
+     - A top stage declared only its database, so ``final.def``, which
+       sign-off, the GDS and the checks read, had no rule.
+     - Every file that a stage writes and another rule or the sign-off
+       configuration reads is an output of that stage (grouped target), at
+       both levels.
+     - ``make-graph-1``, ``signoff-clean-2``
+   * - R2
+     - The partition's views were a parse-time wildcard, empty in a clean
+       checkout, so the top could be synthesized and floorplanned on the
+       stand-in, and under ``make -j`` before the views existed.
+     - The views are real prerequisites of the top's synthesis and of every
+       stage, and are hashed; a missing view stops the stage. The stand-in
+       lives only in ``standin-floorplan-top`` and ``early-top-standin``.
+     - ``make-graph-1``, ``signoff-clean-2``
+   * - R3
+     - CI did not check the sign-off graph.
+     - ``checks/make_graph.sh`` reads ``make -n`` on an empty build folder in
+       CI; it fails on the rules of ``d8487de``.
+     - ``make-graph-1``
+   * - R4
+     - No command gave the release verdicts.
+     - ``make release`` builds as ``make signoff`` does and passes
+       ``--release`` to each level's sign-off; the README states the command
+       with its ``-j``.
+     - ``signoff-clean-2``
