@@ -366,10 +366,12 @@ What the views leave out
   ``clk_core`` at SS for the fastest slews).
 * The LEF abstracts carry no antenna data, and there is no IR-drop or
   electromigration view. The top's IR drop is checked in its whole
-  sign-off (run ``signoff-clean-2``).
+  sign-off: 0.44% in run ``top-signoff-4`` on the same layout; the release
+  run ``signoff-clean-2`` had not reported it when its record was written.
 * The partition is signed off with the release bars in run
-  ``signoff-clean-2``. The top's sign-off in that run is recorded in
-  ``runs/signoff-clean-2.rst``; ``signoff/pending`` is empty.
+  ``signoff-clean-2``. The top is not signed off: its sign-off in that run
+  had passed every check that had reported and had printed no verdict
+  (``runs/signoff-clean-2.rst``); ``signoff/pending`` is empty.
 
 Scan
 ----

@@ -428,3 +428,23 @@ beside this file.
      - n/a
      - n/a
      - handoff-3.rst
+   * - signoff-clean-2
+     - both
+     - make -j2 release on a clean clone of 86ad7c2; rob_port SIGNOFF PASS (release), own checks pass; top: 19 checks passed, no verdict by the session's end
+     - +3.95 (top flow); +6.9 flat
+     - 0
+     - +17.16 (top flow); +17.2 flat
+     - n/a
+     - 0
+     - n/a
+     - signoff-clean-2.rst
+   * - top-record-1
+     - rob_top
+     - --only bench,design,size,placement,routing,slack,power,sdc,constrained,exceptions --record on the release build; slack passed, audit not finished, nothing recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff-clean-2.rst

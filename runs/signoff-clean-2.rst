@@ -13,9 +13,10 @@ Run ``signoff-clean-2`` is the release run of commit ``86ad7c2``:
   the top's sign-off started at 14:41 UTC and the own checks ended at
   14:49 UTC.
 
-The hand-off views were made on the same build (run ``handoff-3``), and the
-top's figures were recorded into ``runs/signoff.csv`` by a separate
-``--only ... --record`` run on the same build (see below).
+The hand-off views were made on the same build (run ``handoff-3``). The
+top's figures were to be recorded into ``runs/signoff.csv`` by a separate
+``--only ... --record`` run on the same build (run ``top-record-1``, below),
+which had not finished either.
 
 Partition
 ---------
@@ -76,16 +77,53 @@ it.
 Top
 ---
 
-The top's sign-off of this run was still running when this record was
-written (16:30 UTC): every check that had reported passed, with the release
-bars::
+The top's sign-off (``signoff run -j 10 --release signoff/rob_top.toml``)
+started at 14:41 UTC. At 17:30 UTC, when this record was last written, it
+was still running and had printed no verdict for the top. Every check that
+had reported passed, with the release bars::
 
-   PASS  lock, design, bench, coverage, size, structure, equiv, rtl, gatesim,
-         mutants, grid, crossings, placement, electrical, parasitics, slack
-         (36 of 36 items), corners, macros, power
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        13 of 13 items passed, 40 s
+   PASS  coverage     3 of 3 items passed, 47 s
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  rtl          6 of 6 items passed, 241 s
+   PASS  gatesim      20 of 20 items passed, 423 s
+   PASS  mutants      2 of 2 items passed, 451 s
+   PASS  grid         7 of 7 items passed, 613 s
+   PASS  crossings    5 of 5 items passed, 3058 s
+   PASS  placement    4 of 4 items passed, 3060 s
+   PASS  electrical   13 of 13 items passed, 3434 s
+   PASS  parasitics   3 of 3 items passed, 3437 s
+   PASS  slack        36 of 36 items passed, 3439 s
+   PASS  corners      11 of 11 items passed, 3439 s
+   PASS  macros       15 of 15 items passed, 3807 s
+   PASS  power        3 of 3 items passed, 3807 s
    N/A   frozen, rebuilt, antenna
 
-LVS, DRC, IR drop, clocks, sdc, constrained, exceptions, routing, levels,
-goals, faults and record had not reported, and the run had printed no
-verdict for the top. Its timing audit runs one mode at a time on one
-thread; the functional audit at SS had started at 15:43 UTC.
+Not reported by then: lvs, drc, ir, clocks, sdc, constrained, exceptions,
+routing, levels, goals, faults and record. The checks that were still open
+wait on the timing audit, which runs one mode at a time on one thread: the
+functional audit at SS had started at 15:43 UTC and was still running at
+17:07 UTC, and the shift audit had not started. In run ``top-signoff-4`` on
+the same layout, lvs, drc and ir passed (IR drop 0.44%), with setup +8.9 ps
+and hold +16.9 ps over both modes and corners, but that run's verdict was not
+a pass either (two stale pending rows), so no run has yet printed
+``SIGNOFF PASS rob_top``.
+
+The top's figures for ``runs/signoff.csv`` were to come from run
+``top-record-1``,
+``signoff run -j 4 signoff/rob_top.toml --only
+bench,design,size,placement,routing,slack,power,sdc,constrained,exceptions
+--record`` in a second clean clone of ``86ad7c2`` on the same build folder,
+with its own ``--out``, started at 14:57 UTC beside the release run. It had
+passed design, bench, size, placement (2,314 s) and slack (3,103 s), and was
+in its own timing audit at 17:07 UTC; it had not written its figures, so
+``runs/signoff.csv`` still holds rows for the partition only.
+
+The release condition (``SIGNOFF PASS`` at both levels from this one run) is
+therefore not shown. The next step is to start ``make -j2 release`` again in
+a clean clone at the very beginning of a session, so that the top's timing
+audit of both modes fits, and the ``--record`` run after it.
