@@ -443,11 +443,13 @@ the build rules followed, fixed with no change to the layout.
      - The views are real prerequisites of the top's synthesis and of every
        stage, and are hashed; a missing view stops the stage. The stand-in
        lives only in ``standin-floorplan-top`` and ``early-top-standin``.
-     - ``make-graph-1``, ``signoff-clean-2``
+     - ``signoff-clean-2``
    * - R3
      - CI did not check the sign-off graph.
-     - ``checks/make_graph.sh`` reads ``make -n`` on an empty build folder in
-       CI; it fails on the rules of ``d8487de``.
+     - CI runs ``make -n release`` on an empty build folder and fails when
+       make fails (``check-release-dry-run``). On the rules of ``d8487de`` it
+       stops (no release target; ``make -n signoff`` stops with "No rule to
+       make target build/rob_top/final.def").
      - ``make-graph-1``
    * - R4
      - No command gave the release verdicts.

@@ -400,7 +400,7 @@ beside this file.
      - top-signoff-4.rst
    * - make-graph-1
      - both
-     - make -n signoff on an empty build (fails on d8487de, passes on 0099b6e)
+     - make -n release on an empty build (stops on d8487de's rules, passes on the commit that adds it)
      - n/a
      - n/a
      - n/a
