@@ -448,3 +448,23 @@ beside this file.
      - n/a
      - n/a
      - signoff-clean-2.rst
+   * - signoff-clean-3
+     - both
+     - make -j2 release on a clean clone of 374ba3e; rob_port SIGNOFF PASS (release), own checks pass; top sign-off running (see record)
+     - +3.95 (top flow); +6.9 flat
+     - 0
+     - +17.16 (top flow); +17.2 flat
+     - n/a
+     - 0
+     - n/a
+     - signoff-clean-3.rst
+   * - handoff-4
+     - both
+     - hand-off views of the release build (374ba3e); 22 of 24 files equal handoff-3's, GDS differ only in header dates
+     - +5.85 (top func)
+     - n/a
+     - +46.40
+     - n/a
+     - n/a
+     - n/a
+     - handoff-4.rst
