@@ -91,6 +91,15 @@ they were printed::
    PASS  mutants      2 of 2 items passed, 404 s
    PASS  grid         7 of 7 items passed, 499 s
    PASS  placement    4 of 4 items passed, 960 s
+   PASS  drc          3 of 3 items passed, 2016 s
+   PASS  lvs          7 of 7 items passed, 2061 s
+   PASS  macros       15 of 15 items passed, 2817 s
+   PASS  electrical   13 of 13 items passed, 3539 s
+   PASS  parasitics   3 of 3 items passed, 3541 s
+   PASS  slack        36 of 36 items passed, 3543 s
+   PASS  corners      11 of 11 items passed, 3543 s
+   PASS  power        3 of 3 items passed, 3804 s
+   PASS  crossings    5 of 5 items passed, 3851 s
 
 This record is written while the run goes; the section below says how far
 it had got when it was last written.
@@ -98,5 +107,22 @@ it had got when it was last written.
 Progress
 --------
 
-At 18:15 UTC the run was in the klayout DRC deck on the top's GDS (windows
-in parallel) and in the functional timing sessions at TT and FF.
+The sign-off's tool sessions, as the one-minute log saw them (first and last
+minute in which each was running, UTC; a session shorter than a minute may
+be missed)::
+
+   18:13 - 18:22  drc deck on the top's GDS (240 windows, in parallel)
+   18:14 - 18:19  timing, shift, FF
+   18:25 - 18:31  timing, func, SS
+   18:33 - 18:35  power, clocks
+   18:37 - 18:42  timing, shift, SS
+   18:44 - 18:47  timing, shift, TT
+   18:48 - 18:52  power
+   18:53 -        timing audit, shift, SS (its log started 18:53:43 UTC,
+                  64 minutes after the sign-off started); alone on the
+                  machine, one thread
+
+The sessions of the func timing at TT and FF ran before 18:13 UTC, when the
+log began. At 19:20 UTC the shift audit was still running, and ir, clocks,
+sdc, constrained, exceptions, routing, levels, goals, faults and record had
+not reported. The func audit had not started.
