@@ -100,6 +100,7 @@ they were printed::
    PASS  corners      11 of 11 items passed, 3543 s
    PASS  power        3 of 3 items passed, 3804 s
    PASS  crossings    5 of 5 items passed, 3851 s
+   PASS  ir           2 of 2 items passed, 9884 s
 
 This record is written while the run goes; the section below says how far
 it had got when it was last written.
@@ -118,11 +119,15 @@ be missed)::
    18:37 - 18:42  timing, shift, SS
    18:44 - 18:47  timing, shift, TT
    18:48 - 18:52  power
-   18:53 -        timing audit, shift, SS (its log started 18:53:43 UTC,
-                  64 minutes after the sign-off started); alone on the
-                  machine, one thread
+   18:53 - 20:27  timing audit, shift, SS: 18:53:43 to 20:27:01 UTC
+                  (93 minutes, from its log's start to its last write),
+                  alone on the machine, one thread
+   20:27 - 20:29  ir, VDD
+   20:31 - 20:33  ir, VSS
+   20:35 -        timing audit, func, SS (its log started 20:35:12 UTC)
 
 The sessions of the func timing at TT and FF ran before 18:13 UTC, when the
-log began. At 19:20 UTC the shift audit was still running, and ir, clocks,
-sdc, constrained, exceptions, routing, levels, goals, faults and record had
-not reported. The func audit had not started.
+log began, and the routing check ran its tiles in the gaps (18:20, 18:32,
+18:36, 18:43, 20:30, 20:34 UTC). At 21:27 UTC the functional audit was still
+running, and clocks, sdc, constrained, exceptions, routing, levels, goals,
+faults and record had not reported.
