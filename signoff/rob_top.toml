@@ -60,6 +60,16 @@ modes = ["shift"]
 input_ns = [1.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# REGISTERS CLOCKED APART
+# The divider registers are clock-generation cells on an early branch of clk_core, exempt from its insertion
+# target, and drive only the clock muxes (the design review, DR-7). They are scan flops in the chains, so the
+# scan_en port reaches their SE pins in func mode and makes them port registers, about 380 ps before the mean
+# clk_core arrival at SS. Their paths from scan_en are timed with their own clock arrival in every mode and
+# corner by the slack check.
+[[timing.offset]]
+name = ["u_clock.u_div_half.count*", "u_clock.u_div_quarter.count*"]
+reason = "divider registers on the early clk_core branch that generates the divided clocks; their only port path is scan_en into SE"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
