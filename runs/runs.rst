@@ -450,10 +450,10 @@ beside this file.
      - signoff-clean-2.rst
    * - signoff-clean-3
      - both
-     - make -j2 release on a clean clone of 374ba3e; rob_port SIGNOFF PASS (release), own checks pass; top sign-off running (see record)
-     - +3.95 (top flow); +6.9 flat
+     - make -j2 release on a clean clone of 374ba3e; rob_port SIGNOFF PASS (release), own checks pass; SIGNOFF FAIL rob_top: clocks (divider port skew 0.378 ns) and record (no rows); 28 passed
+     - +8.9 (top sign-off); +6.9 flat
      - 0
-     - +17.16 (top flow); +17.2 flat
+     - +16.9 (top sign-off); +17.2 flat
      - n/a
      - 0
      - n/a

@@ -101,6 +101,25 @@ they were printed::
    PASS  power        3 of 3 items passed, 3804 s
    PASS  crossings    5 of 5 items passed, 3851 s
    PASS  ir           2 of 2 items passed, 9884 s
+   PASS  exceptions   3 of 3 items passed, 17360 s
+   FAIL  clocks       13 of 16 items passed, 17361 s
+         fail port_skew/func/SS/clk_core: 0.3776 ns (at most 0.05), u_clock.u_div_quarter.count[0]$_DFFE_PP_/CLK at 0.2361, mean 0.6137; 3 of 11454 port registers over
+         fail port_skew/func/TT/clk_core: 0.27503 ns (at most 0.05), u_clock.u_div_quarter.count[0]$_DFFE_PP_/CLK at 0.1833, mean 0.4583; 3 of 11454 port registers over
+         fail port_skew/func/FF/clk_core: 0.21694 ns (at most 0.05), u_clock.u_div_quarter.count[0]$_DFFE_PP_/CLK at 0.1535, mean 0.3704; 3 of 11454 port registers over
+   PASS  constrained  19 of 19 items passed, 17361 s
+   PASS  sdc          20 of 20 items passed, 17364 s
+   PASS  routing      6 of 6 items passed, 17629 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for rob_top: run once with --record, and commit it
+   SIGNOFF FAIL rob_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+``make -j2 release`` ended at 22:43:35 UTC with exit 2. The top's sign-off
+took 4 h 54 min. Its figures (``report.json``): setup +8.9 ps (func, SS),
+hold +16.9 ps (FF), IR drop 0.47% (3.26 mV), power 132.06 mW, port skew
+0.378 ns, 48,654 cells after synthesis and 88,171 placed.
 
 This record is written while the run goes; the section below says how far
 it had got when it was last written.
@@ -124,10 +143,48 @@ be missed)::
                   alone on the machine, one thread
    20:27 - 20:29  ir, VDD
    20:31 - 20:33  ir, VSS
-   20:35 -        timing audit, func, SS (its log started 20:35:12 UTC)
+   20:35 - 22:38  timing audit, func, SS: 20:35:12 to 22:38:47 UTC
+                  (124 minutes), alone, one thread; the clocks, sdc,
+                  constrained and exceptions lines followed at 17,360 s
+                  (22:38:55 UTC)
+   22:38 - 22:43  routing, the last four tiles (its line at 17,629 s)
 
 The sessions of the func timing at TT and FF ran before 18:13 UTC, when the
 log began, and the routing check ran its tiles in the gaps (18:20, 18:32,
-18:36, 18:43, 20:30, 20:34 UTC). At 21:27 UTC the functional audit was still
-running, and clocks, sdc, constrained, exceptions, routing, levels, goals,
-faults and record had not reported.
+18:36, 18:43, 20:30, 20:34 UTC and after the audit). So the two audits took
+93 and 124 minutes, one after the other, and set the length of the
+run; every other check but routing had reported by 20:34 UTC (ir at 9,884 s).
+
+Diagnosis
+---------
+
+clocks: three registers are over, the worst
+``u_clock.u_div_quarter.count[0]``. The report names only the worst; the
+three are taken to be the three divider registers
+(``u_clock.u_div_half.count``, ``u_clock.u_div_quarter.count[1:0]``) from
+the count and from the own clock check, which finds three divider clock
+pins at 225.5 to 225.9 ps at SS, far below every other register. The
+dividers are registers which the design
+review (DR-7) puts on an early branch of ``clk_core``, exempt from its
+insertion target, to generate the divided clocks. The check holds every
+register on a port path within 50 ps of the clock's mean arrival. The
+dividers are scan flops (``SDFHx1``) in the chains; the SE pins of
+``u_div_quarter.count[0]`` and ``[1]`` are on ``net17034``, which was traced
+in ``final.v`` back through slew buffers and an inverter chain to the port
+buffer of ``scan_en`` (the half divider's SE was not traced), so in func mode ``scan_en`` reaches
+them and makes them port registers; DR-7 had already moved ``div_sync``
+onto a balanced capture register for this reason. Their paths from
+``scan_en`` are timed with their real clock arrival by the slack check,
+which passed. The fix is in the sign-off configuration: the three registers
+are listed under ``[[timing.offset]]`` with that reason (commit
+``4d480b6``). No run has read that entry yet; the layout is unchanged.
+
+record: ``runs/signoff.csv`` has no row for the top, so the check stops.
+The top's ``--record`` run (``--only bench,design,size,placement,routing,
+slack,power --record``) was not started: the verdict came 5 h 4 min into
+the session, and such a run is expected to take about an hour (slack
+reported 59 minutes into this run; not measured alone). The check does not
+treat a missing row as not applicable: it stops with the error above.
+
+Both misses stand in ``signoff/pending`` with their figures. The top is not
+signed off.
