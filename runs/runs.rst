@@ -468,3 +468,13 @@ beside this file.
      - n/a
      - n/a
      - handoff-4.rst
+   * - signoff-record-1
+     - both
+     - make -j2 signoff SIGNOFF_FLAGS=--record on a clean clone of 61fb2cb (empty pending list); running
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signoff-record-1.rst

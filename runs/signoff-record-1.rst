@@ -1,0 +1,52 @@
+Whole sign-off run that records the figures, first
+==================================================
+
+Run ``signoff-record-1`` is a whole sign-off of both levels with ``--record``,
+made on commit ``61fb2cb``:
+
+* a clean clone of the commit, with ``build/`` a link to an empty folder under
+  ``/var/cache`` and ``signoff/pending`` empty, so the run is judged with the
+  list that the release has;
+* the command ``make -j2 signoff SIGNOFF_FLAGS=--record``: both levels from
+  RTL to GDS, our own checks (``signoff-checks``), and
+  ``signoff run -j 10 --record`` on each level, without the release bars;
+  nothing else ran on the machine but a one-minute log of the top's sign-off
+  folder, its tool sessions and free memory;
+* started 2026-12-24 23:12:15 UTC, in the first minute of the session.
+
+Why a whole run
+---------------
+
+The record check (``signoff help project``, section "record") holds the main
+figures of a level within 2% of ``runs/signoff.csv`` and, in a whole run,
+wants every recorded figure of the level listed. For the top that takes in
+the figures of the constrained and exceptions checks (timed endpoints,
+exceptions, excepted endpoints, max-delay constraints), which come only after
+both timing audits, and the formula goal ``die_aspect``. A run with ``--only``
+would leave them out. Run ``signoff-clean-3`` stopped with an error in this
+check, since the file had no row for the top.
+
+What the commit changed
+-----------------------
+
+Against run ``signoff-clean-3`` (commit ``374ba3e``), the build reads two
+changes, both in the sign-off's configuration:
+
+* the top's configuration lists the three divider registers under
+  ``[[timing.offset]]`` (commit ``4d480b6``). In the routed top netlist of
+  ``signoff-clean-3`` the two patterns ``u_clock.u_div_half.count*`` and
+  ``u_clock.u_div_quarter.count*`` match exactly three instances,
+  ``u_clock.u_div_half.count$_DFF_P_``,
+  ``u_clock.u_div_quarter.count[0]$_DFFE_PP_`` and
+  ``u_clock.u_div_quarter.count[1]$_DFFE_PP_``, all ``SDFHx1_ASAP7_75t_L``
+  on ``clk_core_dividers``; no other instance name holds
+  ``u_clock.u_div``;
+* the pending list is empty (commit ``61fb2cb``).
+
+Progress
+--------
+
+This record is written while the run goes; this section says how far it had
+got when it was last written.
+
+* 23:16 UTC: the partition's flow is done and its sign-off is running.
