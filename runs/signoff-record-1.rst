@@ -43,10 +43,43 @@ changes, both in the sign-off's configuration:
   ``u_clock.u_div``;
 * the pending list is empty (commit ``61fb2cb``).
 
+Partition
+---------
+
+The partition's sign-off (``signoff run -j 10 --record signoff/rob_port.toml``)
+printed::
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rob_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+With ``--record`` the record check only writes, so it is not applicable in
+this run; the other 27 checks passed, as in run ``signoff-clean-3``. The 16
+rows it wrote for ``rob_port`` equal the committed ones (``git diff`` of
+``runs/signoff.csv`` in the clone was empty after the partition's run):
+setup +11.678 ps, hold +12.716 ps, 20,413 timed endpoints, 7 exceptions over
+16 endpoints, 5.174 mW, 14,919 cells after synthesis.
+
+Same layout as run signoff-clean-3
+----------------------------------
+
+By sha256, these files of this run's build equal those of run
+``signoff-clean-3``: the partition's ``final.def`` and ``final.v`` and its
+slow, fast and typical views, and the top's ``final.def`` and ``final.v``.
+The two GDS files have the same size and the same number of records
+(29,895,933 for the top, 3,167,310 for the partition); the records that
+differ are the library's and each structure's header (BGNLIB, BGNSTR), which
+hold the time of writing, and no other.
+
+Top
+---
+
+The top's sign-off (``signoff run -j 10 --record signoff/rob_top.toml``)
+started at about 23:18:40 UTC.
+
 Progress
 --------
 
 This record is written while the run goes; this section says how far it had
 got when it was last written.
 
-* 23:16 UTC: the partition's flow is done and its sign-off is running.
+* 23:21 UTC: the top's sign-off is running.
