@@ -70,6 +70,18 @@ The two GDS files have the same size and the same number of records
 differ are the library's and each structure's header (BGNLIB, BGNSTR), which
 hold the time of writing, and no other.
 
+Own checks
+----------
+
+All passed (``signoff-checks: all passed``, about 23:22 UTC), with the lines
+of run ``signoff-clean-3``: flat timing of both levels in both modes at SS
+and FF (top func slow: setup WNS 6.9 ps from ``rst_quarter_n`` to
+``ahb_hresp``, hold WNS 46.4 ps), clock insertion and spread, the offset at
+all 31,516 crossing register pairs at SS and FF, scan shift (2 chains in
+the partition, 8 at the top), floorplan and outline, SLVT share (0 of 66,933
+cells), four-state control outputs (553 samples) and divider alignment on
+the RTL and the routed netlist.
+
 Top
 ---
 
