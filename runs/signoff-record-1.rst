@@ -94,4 +94,29 @@ Progress
 This record is written while the run goes; this section says how far it had
 got when it was last written.
 
-* 23:21 UTC: the top's sign-off is running.
+* 00:18 UTC: the check lines so far, with the seconds since the top's
+  sign-off started::
+
+     PASS  lock         2 of 2 items passed, 0 s
+     PASS  design       14 of 14 items passed, 1 s
+     PASS  bench        13 of 13 items passed, 28 s
+     PASS  coverage     3 of 3 items passed, 32 s
+     PASS  size         2 of 2 items passed, 50 s
+     PASS  structure    7 of 7 items passed, 65 s
+     PASS  equiv        6 of 6 items passed, 164 s
+     PASS  rtl          6 of 6 items passed, 166 s
+     PASS  gatesim      20 of 20 items passed, 293 s
+     PASS  mutants      2 of 2 items passed, 432 s
+     PASS  grid         7 of 7 items passed, 479 s
+     PASS  crossings    5 of 5 items passed, 542 s
+     PASS  lvs          7 of 7 items passed, 1606 s
+     PASS  placement    4 of 4 items passed, 1621 s
+     PASS  drc          3 of 3 items passed, 1736 s
+     PASS  power        3 of 3 items passed, 2761 s
+     PASS  parasitics   3 of 3 items passed, 3504 s
+     PASS  electrical   13 of 13 items passed, 3504 s
+     PASS  slack        36 of 36 items passed, 3506 s
+     PASS  corners      11 of 11 items passed, 3507 s
+
+  The timing audits, and with them clocks, sdc, constrained and
+  exceptions, are still to come.
