@@ -120,3 +120,8 @@ got when it was last written.
 
   The timing audits, and with them clocks, sdc, constrained and
   exceptions, are still to come.
+* 02:26 UTC: the timing audit of func mode at SS ran from 00:18:35 to
+  02:18:15 UTC (120 minutes, from its log's start to its last write), alone
+  on the machine, one thread; this time it came before the shift audit. The
+  drop analysis of VDD followed, and the shift audit started at 02:21:54 UTC
+  (93 minutes in run ``signoff-clean-3``).
