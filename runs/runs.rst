@@ -470,11 +470,11 @@ beside this file.
      - handoff-4.rst
    * - signoff-record-1
      - both
-     - make -j2 signoff SIGNOFF_FLAGS=--record on a clean clone of 61fb2cb (empty pending list); running
+     - make -j2 signoff SIGNOFF_FLAGS=--record on a clean clone of 61fb2cb (empty pending list), no release bars; SIGNOFF PASS rob_port and SIGNOFF PASS rob_top (29 passed, clocks 16 of 16), top rows written to signoff.csv
+     - +8.87 (top sign-off)
+     - 0
+     - +16.94 (top sign-off)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 0
      - n/a
      - signoff-record-1.rst

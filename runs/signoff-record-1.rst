@@ -88,8 +88,56 @@ Top
 The top's sign-off (``signoff run -j 10 --record signoff/rob_top.toml``)
 started at about 23:18:40 UTC.
 
-Progress
---------
+Verdict
+-------
+
+The top's sign-off ended at about 04:43:11 UTC (19,471 s, 5 h 24 min after
+its start) and ``make`` exited 0 at 04:43:53 UTC. It printed::
+
+   PASS  exceptions   3 of 3 items passed, 18490 s
+   PASS  clocks       16 of 16 items passed, 18497 s
+   PASS  constrained  19 of 19 items passed, 18498 s
+   PASS  sdc          20 of 20 items passed, 18502 s
+   PASS  ir           2 of 2 items passed, 18803 s
+   PASS  macros       15 of 15 items passed, 18954 s
+   PASS  routing      6 of 6 items passed, 19471 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rob_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+This is the first whole run of the top with an empty pending list in which
+every check passed. The clocks check, which failed in run
+``signoff-clean-3`` on the port skew of the three divider registers, passed
+16 of 16 with their listing under ``[[timing.offset]]``. No release bars
+were applied.
+
+The 17 rows written for ``rob_top`` (and only those were added to
+``runs/signoff.csv``; the partition's 16 are unchanged): setup +8.87 ps,
+hold +16.944 ps, 65,709 timed endpoints, 12 exceptions over 78 endpoints,
+max-delay constraints 4.514 ns, 132.06 mW, 48,654 cells after synthesis,
+cell area 11,284.1 um2, core 114,922 um2, die 116,585 um2, die aspect
+2.747, wire length 1.463e6 um, period 1 ns, and the three bench figures.
+Every figure of the top's ``report.json`` equals that of run
+``signoff-clean-3`` but two: ``port_skew_ns``, 0.0619 ns against 0.3776
+(the divider registers are now listed apart), and the RTL simulation's
+time (1.49 s against 2.48 s).
+
+Times
+-----
+
+* The func-mode timing audit at SS ran from 00:18:35 to 02:18:15 UTC (120
+  minutes), the shift-mode audit from 02:21:54 to 04:27:16 UTC (125 minutes; 93 in
+  ``signoff-clean-3``), one thread each, alone on the
+  machine; the exceptions, clocks, constrained and sdc lines followed at
+  18,490 to 18,502 s.
+* The drop analysis of VSS, the macros check and the last routing tiles
+  came after the audits (18,803 to 19,471 s).
+
+Progress as it was written
+--------------------------
+
 
 This record is written while the run goes; this section says how far it had
 got when it was last written.
