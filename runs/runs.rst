@@ -478,3 +478,13 @@ beside this file.
      - 0
      - n/a
      - signoff-record-1.rst
+   * - handoff-5
+     - both
+     - hand-off views of the release build of da7ce67 (run signoff-clean-4); 22 of 24 files equal handoff-4's, GDS differ only in header dates
+     - +5.85 (top func)
+     - n/a
+     - +46.40
+     - n/a
+     - n/a
+     - n/a
+     - handoff-5.rst

@@ -1,0 +1,80 @@
+Release run from a clean checkout, fourth
+=========================================
+
+Run ``signoff-clean-4`` is the release run of commit ``da7ce67``, the commit
+that added the top's rows to ``runs/signoff.csv`` from run
+``signoff-record-1``:
+
+* a clean clone of the commit, with ``build/`` a link to an empty folder under
+  ``/var/cache``, and ``signoff/pending`` empty;
+* the command ``make -j2 release``: both levels from RTL to GDS, our own
+  checks (``signoff-checks``), and ``signoff run -j 10 --release`` on each
+  level; nothing else ran on the machine but the hand-off (``handoff-5``,
+  after the own checks) and a one-minute log of the top's sign-off folder,
+  its tool sessions and free memory;
+* started 2026-12-25 05:06:07 UTC, in the first minute of the session.
+
+Against run ``signoff-record-1`` (commit ``61fb2cb``) the build reads one
+change: the 17 rows of the top in ``runs/signoff.csv``, which the record
+check compares with this run's figures. The README changed too; the build
+does not read it.
+
+Partition
+---------
+
+The partition's sign-off (``signoff run -j 10 --release
+signoff/rob_port.toml``) printed its verdict at about 05:17 UTC::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rob_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every check passed with the release bars, and record held all 18 figures
+within the record's bounds. The check lines, with the seconds since the
+partition's sign-off started (it ran beside the top's flow, so most lines
+came later than in run ``signoff-record-1``)::
+
+   PASS  lock 0 s, design 2 s, size 25 s, structure 26 s, placement 51 s,
+         grid 72 s, lvs 83 s, crossings 88 s, equiv 97 s, routing 217 s,
+         electrical 219 s, parasitics 220 s, corners 220 s, slack 221 s
+         (30 of 30), bench 221 s, rtl 227 s, coverage 249 s, power 466 s,
+         exceptions 472 s, constrained 472 s, clocks 472 s, gatesim 473 s,
+         sdc 473 s, ir 506 s, drc 514 s, mutants 539 s, goals, record
+
+Every figure of the partition's ``report.json`` equals that of run
+``signoff-record-1`` but the RTL simulation's time (2.05 s against 1.36 s)
+and the check times; the report is marked as a release run. Setup +11.7 ps
+(SS, func), hold +12.7 ps, 14,919 cells after synthesis, 5.17 mW.
+
+Own checks
+----------
+
+All passed (``signoff-checks: all passed``, about 05:28 UTC), with the
+lines of runs ``signoff-clean-3`` and ``signoff-record-1``: flat timing of
+both levels in both modes at SS and FF (top func slow: setup WNS 6.9 ps from
+``rst_quarter_n`` to ``ahb_hresp``, hold WNS 46.4 ps), clock insertion and
+spread, the offset at every crossing register pair at SS and FF, scan shift
+(2 chains in the partition, 8 at the top), floorplan and outline, SLVT share
+(0 of 66,933 cells), four-state control outputs (553 samples) and divider
+alignment on the RTL and the routed netlist.
+
+Same layout as runs signoff-clean-3 and signoff-record-1
+--------------------------------------------------------
+
+By sha256, these files of this run's build equal those of runs
+``signoff-clean-3`` and ``signoff-record-1``: the partition's ``final.def``
+and ``final.v``, its slow, fast and typical Liberty views and its LEF, and
+the top's ``final.def`` and ``final.v``. The two GDS files have the same
+size and the same number of records as those of ``signoff-record-1``
+(3,167,310 for the partition, 29,895,933 for the top); read record by
+record, the records that differ are the library's and each structure's
+header (BGNLIB, BGNSTR), which hold the time of writing, and no other.
+
+Top
+---
+
+The top's sign-off (``signoff run -j 10 --release signoff/rob_top.toml``)
+started at about 05:17:30 UTC. The hand-off ``handoff-5`` was made on this
+build from 05:28:43 to 05:30:25 UTC (its own record).
+
+This record is written while the run goes; the section "Progress" says how
+far it had got when it was last written.
