@@ -78,3 +78,34 @@ build from 05:28:43 to 05:30:25 UTC (its own record).
 
 This record is written while the run goes; the section "Progress" says how
 far it had got when it was last written.
+
+Progress
+--------
+
+* 06:26 UTC: the top's check lines so far, with the seconds since its
+  sign-off started::
+
+     PASS  lock         2 of 2 items passed, 0 s
+     PASS  design       14 of 14 items passed, 1 s
+     PASS  coverage     3 of 3 items passed, 36 s
+     PASS  bench        13 of 13 items passed, 37 s
+     PASS  size         2 of 2 items passed, 68 s
+     PASS  structure    7 of 7 items passed, 85 s
+     PASS  equiv        6 of 6 items passed, 282 s
+     PASS  gatesim      20 of 20 items passed, 442 s
+     PASS  rtl          6 of 6 items passed, 458 s
+     PASS  mutants      2 of 2 items passed, 543 s
+     PASS  lvs          7 of 7 items passed, 786 s
+     PASS  crossings    5 of 5 items passed, 882 s
+     PASS  grid         7 of 7 items passed, 1120 s
+     PASS  placement    4 of 4 items passed, 1150 s
+     PASS  drc          3 of 3 items passed, 1685 s
+     PASS  electrical   13 of 13 items passed, 3095 s
+     PASS  parasitics   3 of 3 items passed, 3095 s
+     PASS  slack        36 of 36 items passed, 3098 s
+     PASS  corners      11 of 11 items passed, 3098 s
+
+  The timing audit of func mode at SS started at 06:13:10 UTC (its log's
+  start), one thread, alone on the machine; the shift audit, and with them
+  clocks, sdc, constrained and exceptions, are still to come, and so are
+  ir, macros, power and routing.
