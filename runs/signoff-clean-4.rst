@@ -109,3 +109,12 @@ Progress
   start), one thread, alone on the machine; the shift audit, and with them
   clocks, sdc, constrained and exceptions, are still to come, and so are
   ir, macros, power and routing.
+* 08:18 UTC: the func-mode timing audit at SS ran from 06:13:10 to 08:00:21
+  UTC (107 minutes, from its log's start to its last write; 120 in run
+  ``signoff-record-1``), alone on the machine, one thread. The power
+  session followed (08:01 to 08:05 UTC) and printed::
+
+     PASS  power        3 of 3 items passed, 10056 s
+
+  The shift-mode audit started at 08:05:43 UTC (93 minutes in run
+  ``signoff-clean-3``, 125 in ``signoff-record-1``).
