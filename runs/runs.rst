@@ -488,3 +488,13 @@ beside this file.
      - n/a
      - n/a
      - handoff-5.rst
+   * - signoff-clean-4
+     - both
+     - make -j2 release on a clean clone of da7ce67 (empty pending list); SIGNOFF PASS rob_port (28 passed) and SIGNOFF PASS rob_top (30 passed, record 19 of 19) with the release bars; own checks pass; release 1.0
+     - +8.87 (top sign-off); +6.9 flat
+     - 0
+     - +16.94 (top sign-off); +17.2 flat
+     - n/a
+     - 0
+     - n/a
+     - signoff-clean-4.rst

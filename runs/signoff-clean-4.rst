@@ -10,8 +10,9 @@ that added the top's rows to ``runs/signoff.csv`` from run
 * the command ``make -j2 release``: both levels from RTL to GDS, our own
   checks (``signoff-checks``), and ``signoff run -j 10 --release`` on each
   level; nothing else ran on the machine but the hand-off (``handoff-5``,
-  after the own checks) and a one-minute log of the top's sign-off folder,
-  its tool sessions and free memory;
+  after the own checks), a one-minute log of the top's sign-off folder,
+  its tool sessions and free memory, and two one-thread reads of the GDS
+  files for the compare below;
 * started 2026-12-25 05:06:07 UTC, in the first minute of the session.
 
 Against run ``signoff-record-1`` (commit ``61fb2cb``) the build reads one
@@ -73,11 +74,65 @@ Top
 ---
 
 The top's sign-off (``signoff run -j 10 --release signoff/rob_top.toml``)
-started at about 05:17:30 UTC. The hand-off ``handoff-5`` was made on this
+started at 05:17:30 UTC. The hand-off ``handoff-5`` was made on this
 build from 05:28:43 to 05:30:25 UTC (its own record).
 
-This record is written while the run goes; the section "Progress" says how
-far it had got when it was last written.
+The run ended with ``SIGNOFF PASS`` at both levels, with the release bars;
+see "Verdict". The section "Progress" was written while the run went.
+
+Verdict
+-------
+
+The top's sign-off ended at about 10:01 UTC (17,010 s, 4 h 44 min after its
+start at 05:17:30 UTC), and ``make -j2 release`` exited 0 at 10:01:18 UTC.
+The check lines after those under "Progress", with the seconds since the
+top's sign-off started::
+
+   PASS  exceptions   3 of 3 items passed, 16184 s
+   PASS  constrained  19 of 19 items passed, 16184 s
+   PASS  clocks       16 of 16 items passed, 16184 s
+   PASS  sdc          20 of 20 items passed, 16188 s
+   PASS  macros       15 of 15 items passed, 16258 s
+   PASS  ir           2 of 2 items passed, 16860 s
+   PASS  routing      6 of 6 items passed, 17010 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With the partition's line::
+
+   SIGNOFF PASS rob_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+both levels are signed off with the release bars, with ``signoff/pending``
+empty, from one ``make -j2 release`` in a clean clone of commit ``da7ce67``
+with an empty build folder. The record check held every one of the top's 17
+recorded figures within its bound against the rows from run
+``signoff-record-1``, found no figure missing from ``runs/signoff.csv`` and
+none not measured. The clone's checkout stayed clean (``git status`` empty
+after the run).
+
+Every figure of the top's ``report.json`` equals that of run
+``signoff-record-1`` but the RTL simulation's time (1.98 s against 1.49 s);
+the inputs it lists differ only in the two GDS files (header dates, above),
+and the report is marked as a release run. The figures: setup +8.87 ps
+(func, SS), hold +16.9 ps (FF), IR drop 0.47%, power 132.06 mW, port skew
+0.062 ns with the divider registers listed apart, 48,654 cells after
+synthesis in the sign-off and 88,171 placed, wire length 1.463e6 um, 65,709
+timed endpoints, 12 exceptions over 78 endpoints.
+
+Times
+-----
+
+* The func-mode timing audit at SS ran from 06:13:10 to 08:00:21 UTC (107
+  minutes), the shift-mode audit from 08:05:43 to 09:47:13 UTC (101
+  minutes), one thread each, alone on the machine (120 and 125 minutes in
+  run ``signoff-record-1``, 124 and 93 in ``signoff-clean-3``). The power
+  session ran between them (its line at 10,056 s); the exceptions, clocks,
+  constrained and sdc lines followed the shift audit at 16,184 to 16,188 s,
+  and the macros, ir and routing lines came after it (16,258 to 17,010 s).
+* The whole run took 4 h 55 min, from 05:06:07 to 10:01:18 UTC.
 
 Progress
 --------
