@@ -185,17 +185,17 @@ The partition's views are needed with the top's for flat timing: link
 with ``-path u_port<n>``. Taps and fillers are left out of both netlists, as
 they have supply pins only.
 
-Run handoff-4
+Run handoff-5
 ~~~~~~~~~~~~~
 
-The views in ``build/handoff/`` are those of run ``handoff-4``: ``make
-handoff`` on the build of the release run ``signoff-clean-3``, a clean
-checkout of commit ``374ba3e`` in which one ``make -j2 release`` built both
-levels, ran the own checks and the sign-off of each level. 22 of its 24
-files are the same bytes as those of runs ``handoff-3`` and ``handoff-2``,
-and the two GDS files differ only in the dates of their headers; its
-sessions logged the same figures, which are given below from run
-``handoff-3``. When a layout is replaced, ``make handoff`` is run again
+The views of release 1.0 are those of run ``handoff-5``: ``make handoff`` on
+the build of the release run ``signoff-clean-4``, a clean checkout of commit
+``da7ce67`` in which one ``make -j2 release`` built both levels, ran the own
+checks and signed off each level with the release bars. 22 of its 24 files
+are the same bytes as those of runs ``handoff-4``, ``handoff-3`` and
+``handoff-2``, and the two GDS files differ only in the dates of their
+headers; its sessions logged the same figures, which are given below from
+run ``handoff-3``. When a layout is replaced, ``make handoff`` is run again
 under a new run name, and the figures below are taken from its logs in
 ``build/handoff/logs/``.
 
@@ -340,7 +340,7 @@ committed files with the helper gave these worst slacks at SS:
      - +322.09
      - +46.39
 
-The shipped files of run ``handoff-4`` have not been read back on their own.
+The shipped files of runs ``handoff-4`` and ``handoff-5`` have not been read back on their own.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,14 +366,12 @@ What the views leave out
   ``clk_core`` at SS for the fastest slews).
 * The LEF abstracts carry no antenna data, and there is no IR-drop or
   electromigration view. The top's IR drop is checked in its whole
-  sign-off: 0.47% in the release run ``signoff-clean-3``.
-* The partition is signed off with the release bars in run
-  ``signoff-clean-3``. The top is not signed off: its sign-off in that run
-  printed ``SIGNOFF FAIL rob_top`` on two checks, the port skew of the
-  divider registers at ``clk_core`` (0.378 ns at SS) and the missing record
-  rows, both listed in ``signoff/pending``; every other check passed
-  (``runs/signoff-clean-3.rst``). These views are not to be taken as
-  signed off until the top is.
+  sign-off: 0.47% in the release run ``signoff-clean-4``.
+* Both levels are signed off with the release bars in run
+  ``signoff-clean-4`` of commit ``da7ce67`` (``runs/signoff-clean-4.rst``),
+  with ``SIGNOFF PASS rob_port`` and ``SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``; the sign-off's own
+  notes on what it estimates (the SRAMs' timing, power and layout among
+  them) hold for these views too.
 
 Scan
 ----
