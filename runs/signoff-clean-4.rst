@@ -118,9 +118,18 @@ Every figure of the top's ``report.json`` equals that of run
 the inputs it lists differ only in the two GDS files (header dates, above),
 and the report is marked as a release run. The figures: setup +8.87 ps
 (func, SS), hold +16.9 ps (FF), IR drop 0.47%, power 132.06 mW, port skew
-0.062 ns with the divider registers listed apart, 48,654 cells after
+0.062 ns, 48,654 cells after
 synthesis in the sign-off and 88,171 placed, wire length 1.463e6 um, 65,709
 timed endpoints, 12 exceptions over 78 endpoints.
+
+The port skew figure (``port_skew_ns``, 0.0619 ns) is the largest over the
+clocks check's items, read in this run's ``report.json``: ``scan_clk`` in
+shift mode at SS (at most 0.5 ns; 0.046 ns at TT, 0.038 ns at FF), at
+``u_ahb.reg_addr[0]``, 0 of 418 port registers over. At ``clk_core``, with
+the three divider registers listed apart, the item reads 0.0118 ns at SS (at
+most 0.05 ns; 11,451 port registers, none over), ``clk_half`` 0.0001 ns and
+``clk_quarter`` 0.0014 ns. In run ``signoff-clean-3`` the figure was the
+dividers' 0.378 ns at ``clk_core``.
 
 Times
 -----
