@@ -12,7 +12,7 @@ BUILD := build
 
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
--include flow/rob_top.mk
+-include flow/rob_top.mk flow/correlation.mk
 -include checks/checks.mk $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
 
 help:

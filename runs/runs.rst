@@ -498,3 +498,13 @@ beside this file.
      - 0
      - n/a
      - signoff-clean-4.rst
+   * - hold-budget-1
+     - both
+     - no new layout; every hold buffer of release 1.0 (35,009) classed by stage, mode, clocks, path kind and cause, and the wire estimates of each stage measured against extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold-budget-1.rst
