@@ -69,6 +69,14 @@ size and the same number of records as those of ``signoff-record-1``
 (3,167,310 for the partition, 29,895,933 for the top); read record by
 record, the records that differ are the library's and each structure's
 header (BGNLIB, BGNSTR), which hold the time of writing, and no other.
+The compare was first made with a script outside the project. It is now
+``checks/gds_compare.py`` (``make gds-compare GDS_A=... GDS_B=...``), which
+``make check-faults-gds`` shows failing on a moved corner, an extra shape, a
+cut stream and an odd record length. Run again on this build against that of
+``signoff-record-1``, it printed::
+
+   PASS gds_compare 3,167,310 records, only BGNLIB and BGNSTR differ (1 and 106)
+   PASS gds_compare 29,895,933 records, only BGNLIB and BGNSTR differ (1 and 289)
 
 Top
 ---
