@@ -102,7 +102,7 @@ check-flat-timing: $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF)
 	      $(call routed_setup,$$level,$$mode,$$corner) CHECK_RESULT=$(FLAT_OUT)/rob_port.$$corner.crossings \
 	        CHECK_REFERENCE=$(FLAT_OUT)/rob_port.$$corner.crossings \
 	        $(call check_session,checks/flat_timing.tcl) > $$log 2>&1 || status=1; \
-	      grep -E '^(FAIL|PASS +(setup|hold|crossing)|FLAT)' $$log || status=1; \
+	      grep -E '^(FAIL|PASS +(setup|hold|crossing)|INFO +inside|FLAT)' $$log || status=1; \
 	    done; \
 	  done; \
 	done; \

@@ -117,6 +117,49 @@ if {$mode eq "func"} {
     }
 }
 
+# INSIDE THE PARTITIONS
+# The worst paths that end inside a partition, and in shift the offset of each partition's two clock pins,
+# which the partition's shift constraints take as one clock. The offset is taken on early arrivals, since
+# scan_clk also reaches the divided trees as data through the dividers, which gives late arrivals there that
+# no register is clocked by.
+if {$level eq "rob_top"} {
+    set inside_names [lsearch -all -inline -glob [lmap pin [all_registers -data_pins] { get_full_name $pin }] u_port*/*]
+    if {![llength $inside_names]} {
+        give_up inside "no register data pin found inside the partitions"
+    }
+    set inside [get_pins $inside_names]
+    foreach {check name} {max setup min hold} {
+        set path [worst_path $check -to $inside]
+        if {![llength $path]} {
+            report FAIL inside "$mode $corner $name: no path ends inside a partition"
+            continue
+        }
+        lassign $path slack start end
+        report INFO inside "$mode $corner $name worst $slack ps from $start to $end"
+    }
+    if {$mode eq "shift"} {
+        foreach instance $partitions {
+            set arrival {}
+            foreach pin {clk_core clk_half} {
+                set loads [get_pins -quiet -of_objects [get_nets $instance/$pin] -filter "direction == input"]
+                set early ""
+                foreach load $loads {
+                    sta::with_output_to_variable text { report_arrival -digits 3 $load }
+                    if {[regexp {\(scan_clk \^\) r ([-0-9.]+):[-0-9.]+} $text -> early]} {
+                        break
+                    }
+                }
+                if {$early eq ""} {
+                    give_up inside "no scan_clk arrival found at the loads of $instance/$pin"
+                }
+                dict set arrival $pin $early
+            }
+            report INFO inside [format "%s %s clock pin offset %.1f ps (clk_half less clk_core, early arrival at a first load)" \
+                $instance $corner [expr {[dict get $arrival clk_half] - [dict get $arrival clk_core]}]]
+        }
+    }
+}
+
 if {$failures} {
     puts "FLAT FAIL $level $mode $corner: $failures items"
     exit 1

@@ -26,9 +26,16 @@ STAGES = {
     "rob_top": (("cts", "cts.def", "cts.log"), ("groute", "route.def", "groute.log"), ("eco", None, "final.log")),
     "rob_port": (("cts", "cts.def", "cts.log"), ("route", "route.def", "route.log"), ("final", None, "final.log")),
 }
-# The flow's hold margins (repair_timing -hold_margin) by stage.
+# The flow's hold margins (repair_timing -hold_margin) by stage, as in release 1.0. HOLD_MARGINS gives those
+# of another flow as LEVEL:STAGE=PS words.
 MARGINS = {("rob_top", "cts"): 20.0, ("rob_top", "groute"): 20.0, ("rob_top", "eco"): 10.0,
            ("rob_port", "cts"): 20.0, ("rob_port", "route"): 20.0, ("rob_port", "final"): 20.0}
+for word in os.environ.get("HOLD_MARGINS", "").split():
+    match = re.fullmatch(r"(rob_top|rob_port):(\w+)=([0-9.]+)", word)
+    if not match or (match.group(1), match.group(2)) not in MARGINS:
+        print(f"FAIL setup      HOLD_MARGINS: cannot read '{word}'")
+        sys.exit(1)
+    MARGINS[(match.group(1), match.group(2))] = float(match.group(3))
 # The view of each level's functional sessions that the classing uses: the partition as its flow loaded
 # it (both corners, the SS pin offset), the top as sign-off reads it (its constraints know no corner).
 FUNC_VIEW = {"rob_top": "", "rob_port": ".flow"}
@@ -80,6 +87,25 @@ def def_buffers(path):
     if not ended:
         fail("parse", f"{path}: no end of the COMPONENTS section")
     return found
+
+
+def placed_cells(path):
+    """Placed standard cells of a DEF, the way sign-off counts them: no fillers, taps, end caps, SRAMs or
+    partitions."""
+    count = 0
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+                if match and not re.match(r"(FILLER_|TAP_|PHY_EDGE_)", match.group(1)) \
+                        and not re.match(r"(fakeram|rob_port$)", match.group(2)):
+                    count += 1
+    return count
 
 
 def netlist_buffers(path):
@@ -144,6 +170,9 @@ def count(build, out):
         for name in in_netlist:
             cells[in_netlist[name]] = cells.get(in_netlist[name], 0) + 1
         print(f"INFO cells      {level}: " + ", ".join(f"{c} {n}" for n, c in sorted(cells.items())))
+        placed = placed_cells(final_def)
+        print(f"INFO placed     {level}: {placed} placed cells, {len(in_netlist)} of them hold buffers, "
+              f"{placed - len(in_netlist)} others")
         totals[level] = len(in_netlist)
     if len(totals) == 2:
         print(f"HOLD COUNT top {totals['rob_top']}, partition {totals['rob_port']}, top + 8 x partition "

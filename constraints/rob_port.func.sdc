@@ -5,10 +5,10 @@ create_clock -name clk_half -period 2000 [get_ports clk_half]
 # clk_half reaches its pin after clk_core by the difference of the top's two insertion delays, 119 ps at SS,
 # which shrinks with the cell delays at the faster corners. It is given as source latency, not as a shifted
 # waveform, so that the timer pairs the edges as in the flat design (1119 ps from clk_core to clk_half at SS,
-# 881 ps back, and a true hold check at the shared edge). A session of one corner takes that corner's offset.
-# With both corners loaded, as in the layout flow, the SS offset stands and the clk_half to clk_core hold
-# checks get the 54 ps by which the FF offset is smaller as uncertainty. As an early and late range, the
-# offset cost both checks of every clk_core to clk_half crossing 54 ps.
+# 881 ps back, and a true hold check at the shared edge). A session of one corner, or a mode of one corner
+# as the layout flow reads it, takes that corner's offset. A session that names no corner takes the SS offset,
+# and the clk_half to clk_core hold checks get the 54 ps by which the FF offset is smaller as uncertainty. As
+# an early and late range, the offset cost both checks of every clk_core to clk_half crossing 54 ps.
 set half_pin_offset {SS 119 TT 90 FF 65}
 if {[info exists ::SIGNOFF_CORNER]} {
     set ::timing_corner $::SIGNOFF_CORNER

@@ -457,3 +457,77 @@ the build rules followed, fixed with no change to the layout.
        ``--release`` to each level's sign-off; the README states the command
        with its ``-j``.
      - ``signoff-clean-2``
+
+Review of the hold-buffer recovery
+----------------------------------
+
+The plan to cut release 1.0's 35,009 hold buffers was reviewed once by
+reading, before work on it began, for faults that appear when it is carried
+out. The plan was fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-10
+     - The partition's buffers are charged to the flow's 20 ps margin and the
+       119 ps lag, and the quickest cut is DR-8's 80 ps. The partition's own
+       sign-off still passes, but flat timing fails in all eight instances,
+       while the real excess, the SS offset that the flow loads at FF, is
+       missed.
+     - serious
+     - The constraints' uncertainties stay, DR-8's 80 ps among them. The
+       breakdown gives the partition's hold requirement by corner, and the
+       flow's corner and offset set-up was checked first.
+     - Run ``hold-budget-1`` (every partition buffer classed by cause); flat
+       timing of all eight instances at SS and FF in each routed attempt
+       (``hold-fix-2``).
+     - passes in ``hold-fix-2``
+   * - DR-11
+     - An attempt removes partition buffers or moves the scan-clock delay into
+       the cts stage. Both global routes look clean, and flat shift hold then
+       fails at FF inside the partitions, found only in the record run.
+     - serious
+     - Each attempt that changes the partition or the scan-clock delay runs
+       the flat timing check, both modes at SS and FF, on its routed layout
+       before it is judged.
+     - The attempt records give the worst path that ends inside a partition
+       in each mode and corner, and the shift-mode offset between each
+       partition's two clock pins (``INFO inside`` lines of the flat check).
+     - passes in ``hold-fix-2``
+   * - DR-12
+     - A crossing register is qualified with a phase enable that is true in
+       the core cycle that ends at an aligned edge, so it launches on the edge
+       that a multicycle hold assumes never launches. An assertion written
+       with the same enable agrees with it, and every check passes while the
+       filter can read a mix of old and new head bits.
+     - serious
+     - No timing exception is added between functional clocks. The
+       specification's rule and DR-9 stand.
+     - The exception list against the crossing list, in the record of the
+       release 1.1 run.
+     - open until that run
+   * - DR-13
+     - Three attempts reach 20,000 buffers and sign-off passes at both levels,
+       but a pending row for the hold-buffer figure stops the release.
+     - minor
+     - The hold-buffer and ECO figures stand in the README's targets table and
+       the run records, never in ``signoff/pending``.
+     - none needed
+     - done
+   * - DR-14
+     - A record run fails, its fix is committed with the rows of the run
+       before it, and the release run on that commit builds a new layout whose
+       record check fails against the old rows.
+     - serious
+     - The release commit holds only the rows of a whole record run that
+       passed, on the same tree. After a failure the record and the fix are
+       committed apart and the whole record run is repeated.
+     - The record check of the release run.
+     - open until that run

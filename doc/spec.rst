@@ -951,6 +951,28 @@ The skew of 100 ps per domain is split evenly between the partition tree and
 the top's delivery. At crossing registers the offset stays within 100 ps of
 119 ps.
 
+The branches are brought to their targets at SS with LVT buffers at their
+roots, the cell of the tree and of the partitions' own trees, so that they
+keep their places at FF. Each branch aims below its target by the error of
+the cts stage's wire estimate on that branch, measured against the extracted
+wires (9 ps at the ``clk_core`` registers, 22 to 25 ps at the partition pins,
+run ``hold-budget-1``). The SRAMs are clocked from the input of the nearest
+``clk_core`` leaf through a buffer of their own, which puts them with the
+registers. One level lower they came 59 ps (SS) and 31 ps (FF) late, which
+cost their inputs about 3,800 hold buffers against the SRAMs' 50 ps hold
+time.
+
+In shift, ``scan_clk`` reaches the three muxes together, and the divided
+trees lose the divider stage that they have in func. Their registers and the
+partitions' ``clk_half`` pins would then be clocked about 80 ps (SS) before
+the ``clk_core`` side, while each partition's shift constraints take both of
+its pins as one clock. The cts stage therefore puts a chain of buffers on the
+scan clock's way into the ``clk_half`` and ``clk_quarter`` muxes, until the
+divided side, taken on early arrivals at SS, is no longer ahead of the
+``clk_core`` side. It must not be ahead, because the shift budgets of the
+ports are referred to the ``clk_core`` side. The functional clocks do not pass
+the chains.
+
 Offsets at crossing registers as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1085,12 +1107,54 @@ clock report holds the routed top to these values.
 
 Sign-off and the partition's timing views read one corner a session, and take
 that corner's offset. The layout flow loads both corners in one session, where
-the timer has one source latency per clock. It takes the SS offset, which is
-right for setup, and adds the 54 ps by which the FF offset is smaller to the
-hold uncertainty from ``clk_half`` to ``clk_core``, the direction that loses
-hold with a smaller offset. An early and late range of 65 to 119 ps was tried
-first and cost both checks of every ``clk_core`` to ``clk_half`` crossing
-54 ps, since the timer then takes the wrong end of the range at each corner.
+the timer has one source latency per clock in each mode, so it gives each
+corner a mode of its own with that corner's offset and uncertainties. Release
+1.0 still loaded both corners under one set of constraints, with the SS offset
+and 54 ps more hold uncertainty from ``clk_half`` to ``clk_core``. That asked
+every ``clk_core`` to ``clk_half`` path for 54 ps more delay at FF than sign-off
+does, which cost about 71 hold buffers in each instance (run
+``hold-budget-1``). An early and late range of 65 to 119 ps was tried before
+that and cost both checks of every ``clk_core`` to ``clk_half`` crossing 54 ps,
+since the timer then takes the wrong end of the range at each corner.
+
+Hold repair margins
+~~~~~~~~~~~~~~~~~~~
+
+Each stage repairs hold to a margin above the constraints' own uncertainty,
+which covers what the next stage's wires take away. Only ends below the margin
+are repaired. The margins come from the loss of hold slack between each
+estimate and the extracted wires, over the ends estimated within 70 ps, on the
+routed release 1.0 (run ``hold-budget-1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Stage
+     - loss at p99.9
+     - margin
+     - reason
+   * - top, clock tree
+     - 18.0 ps
+     - 10 ps
+     - global routing repairs again
+   * - top, global route
+     - 10.2 ps
+     - 20 ps
+     - the ECO's 10 ps plus the loss
+   * - top, ECO on extracted wires
+     - 0
+     - 10 ps
+     - kept from release 1.0
+   * - partition, clock tree
+     - 7.6 ps
+     - 10 ps
+     - global routing repairs again
+   * - partition, global route
+     - 6.1 ps
+     - 12 ps
+     - the loss plus about 6 ps that a partition's hold loses in the flat
+       design
 
 Scan enable budget
 ~~~~~~~~~~~~~~~~~~

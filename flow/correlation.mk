@@ -46,3 +46,5 @@ correlation-faults:
 	  echo "correlation-faults: a cut table passed, but should fail"; exit 1; fi
 	@grep '^FAIL correlation' $(CORRELATION_OUT)/faults.log
 	@echo "correlation-faults: a cut table fails as it should"
+
+CI_TARGETS += correlation-faults

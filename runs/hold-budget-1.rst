@@ -297,9 +297,11 @@ for that error, not for routing.
 **Shift mode.** Flat register arrivals in shift at SS were 586.3 ps
 (``clk_core``), 610.7 ps (``clk_half``) and 518.9 ps (``clk_quarter``), at FF
 350.4, 365.9 and 306.7 ps. ``clk_quarter`` is the earliest, since only the
-``clk_half`` mux got delay buffers. At the partitions' pins ``clk_half`` was
-67 to 75 ps after ``clk_core`` at FF: the ECO's five BUFx2, sized for an older
-tree in which the pin came 76 ps early (run ``top-route-10``), now overshoot.
+``clk_half`` mux got delay buffers. With them, a partition's ``clk_half``
+pin is clocked 33 to 41 ps after its ``clk_core`` pin at SS and 10 to 17 ps
+after it at FF (early arrivals at the first cell behind each pin, from the
+flat check's ``INFO inside`` lines as run ``hold-fix-2`` added them); without
+them it came 74 to 87 ps and 39 to 50 ps before it (run ``hold-fix-2``).
 The cts call with the shift scenes had run before them, so the ECO repaired the
 shift paths that they moved. Lockup latches took one buffer, not needed. The
 scan SI buffers follow the chain order: QN to SI with wire only, within one

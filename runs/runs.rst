@@ -508,3 +508,23 @@ beside this file.
      - n/a
      - n/a
      - hold-budget-1.rst
+   * - hold-fix-1
+     - both
+     - route, with 4 violations left; a mode per corner in the partition flow, hold cells freed for hold repair, shift delay measured at cts (none built, on a measure that later proved wrong); 895 hold cells in the partition, 13,655 in the top after groute
+     - +13.2 (top, groute)
+     - 0
+     - +16.5 (top, groute); +12.4 (partition, extracted)
+     - 251
+     - 4
+     - 10,153 (top movable, groute)
+     - hold-fix-1.rst
+   * - hold-fix-2
+     - both
+     - final; margins from hold-budget-1, hold repair only below the margin, cts estimate settings read again, LVT balance buffers, cells spread around router violations; 9,668 hold cells (top 7,580, partition 261), ECO none; flat shift hold fails inside the partitions (-29.6 ps at FF), the shift delay having been measured on late arrivals
+     - +15.7 (top, final report)
+     - 0
+     - +11.9 (top, final report); -29.6 flat shift FF
+     - 226
+     - 0
+     - 2,735.8 (partition, sign-off)
+     - hold-fix-2.rst

@@ -68,19 +68,27 @@ set placement_density 0.62
 # CLOCK TREE
 # The partition's own trees have 150 ps of insertion and 50 ps of skew in the budget, and the skew bound
 # keeps 10 ps of that for routing. The buffers are LVT because clk_half, with 3,340 sinks, took 190 ps on
-# RVT ones. clk_half reaches its pin 119 ps after clk_core at SS, as the SDC's source latency gives it.
+# RVT ones. clk_half reaches its pin 119 ps after clk_core at SS and 65 ps after it at FF, as the SDC's source
+# latency gives it.
 set clock_layer M5
 set clock_routing_layers M4-M6
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 40
-set clock_pin_offset 119
+set clock_pin_offsets {slow 119 fast 65}
 set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_buffer_limit 8
 
 # TIMING REPAIR
+# The kit's hold cells (HB1xp67 to HB4xp67) fall under the xp pattern of dont_use, and are freed for hold
+# repair alone. HB4xp67 has the area of BUFx4 and several times its delay.
+# Hold is repaired to 10 ps at the tree, where global routing repairs again, and to 12 ps on global routes:
+# 6 ps for the ends that lose most from the global-route estimate to extraction (99.9% lose less, run
+# hold-budget-1) and 6 ps for the loss of a partition's hold in the flat design.
 set setup_margin 10
-set hold_margin 20
+set tree_hold_margin 10
+set hold_margin 12
+set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25

@@ -18,11 +18,11 @@ foreach corner {slow fast} {
 # its registers to the same mean insertion, so that the offset at the crossing registers is that of the pins
 # and both trees fit the top's insertion targets.
 set ::clock_tree_built 1
-read_sdc constraints/rob_port.func.sdc
+read_constraints
 set step 0.0
 for {set count 0} {$count < $balance_buffer_limit} {incr count} {
     estimate_parasitics -placement
-    set lag [expr {[mean_clock_arrival clk_half slow] - [mean_clock_arrival clk_core slow] - $clock_pin_offset}]
+    set lag [expr {[mean_clock_arrival clk_half slow] - [mean_clock_arrival clk_core slow] - [dict get $clock_pin_offsets slow]}]
     puts [format "balance: clk_half registers %.1f ps behind clk_core after %d buffers" $lag $count]
     if {$count > 0} {
         set step [expr {$last_lag - $lag}]
@@ -36,7 +36,7 @@ for {set count 0} {$count < $balance_buffer_limit} {incr count} {
 
 # PORT BUDGETS
 # The budgets count from the mean arrival at the registers, which exists only now.
-read_sdc constraints/rob_port.func.sdc
+read_constraints
 estimate_parasitics -placement
 report_clock_balance
 
@@ -45,7 +45,7 @@ report_crossings
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $tree_hold_margin
 
 # LEGAL PLACEMENT
 detailed_placement

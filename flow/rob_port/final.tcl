@@ -2,7 +2,7 @@ source flow/rob_port/load.tcl
 source flow/rob_port/corners.tcl
 load_corners $out/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/rob_port.func.sdc
+read_constraints
 
 # FILLERS
 # Fillers carry rails alone. Decap cells are left out because, placed after routing, they can break spacing to

@@ -2,7 +2,7 @@ source flow/rob_port/load.tcl
 source flow/rob_port/corners.tcl
 load_corners $out/final.odb
 set ::clock_tree_built 1
-read_sdc constraints/rob_port.func.sdc
+read_constraints
 
 # EXTRACTION
 dict for {layer ohms} $cut_resistance {

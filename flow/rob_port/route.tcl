@@ -2,7 +2,7 @@ source flow/rob_port/load.tcl
 source flow/rob_port/corners.tcl
 load_corners $out/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/rob_port.func.sdc
+read_constraints
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -14,7 +14,7 @@ report_stage_timing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

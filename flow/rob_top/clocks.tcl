@@ -33,14 +33,14 @@ proc clock_pins {instances pin} {
     lmap inst $instances { $inst findITerm $pin }
 }
 
-# Mean clock arrival at the given pins in ps, midway between early and late, at one corner.
-proc mean_pin_arrival {pins corner {clock {clk_\w+}}} {
+# Mean clock arrival at the given pins in ps, midway between early and late, or early alone, at one corner.
+proc mean_pin_arrival {pins corner {clock {clk_\w+}} {edge mean}} {
     set total 0.0
     set count 0
     foreach pin $pins {
         with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
         if {[regexp "\\(($clock) \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> clock_name early late]} {
-            set total [expr {$total + ($early + $late) / 2}]
+            set total [expr {$total + ($edge eq "early" ? $early : ($early + $late) / 2)}]
             incr count
         }
     }
@@ -111,7 +111,7 @@ proc balance_branch {net target measure} {
     set added {}
     set location [inst_location [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]]
     estimate_parasitics -placement
-    set now [eval $measure]
+    set now [uplevel #0 $measure]
     dict for {cell nominal} $balance_buffers {
         set finish [expr {$cell eq [lindex $balance_buffers end-1] ? $nominal / 2 : $nominal}]
         set step 0.0
@@ -124,7 +124,7 @@ proc balance_branch {net target measure} {
             detailed_placement
             estimate_parasitics -placement
             set last $now
-            set now [eval $measure]
+            set now [uplevel #0 $measure]
             set step [expr {max($nominal, ($now - $last) / $wanted)}]
             puts [format "balance: %s at %.1f ps after %d buffers of %s" $net $now [llength $added] $cell]
         }
@@ -184,4 +184,102 @@ proc read_shift_mode {} {
     define_scene shift_fast -mode shift -liberty [concat [cell_libs FF] $::sram_libs [list $::port_fast_lib]]
     read_sdc constraints/rob_top.shift.sdc
     set_mode func
+}
+
+proc repair_hold {margin} {
+    set cells [get_lib_cells $::hold_cells]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    set_dont_use $cells
+}
+
+# Delays scan_clk on its way into a clock mux by a chain of buffers, until the measure, taken in shift at SS,
+# is no longer below zero. The functional clocks do not pass the chain. A divided tree left a few ps ahead of
+# the clk_core side took the partitions' egress outputs 0.2 ps short of hold in shift at FF (run hold-fix-3),
+# since the shift budgets of the ports are referred to the clk_core side.
+proc delay_shift_clock {mux measure} {
+    set gate [[[mux_output $mux] getFirstOutput] getInst]
+    set scan_inputs {}
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match *scan_clk* [[$driver getInst] getName]]} {
+            lappend scan_inputs $iterm
+            set net [$iterm getNet]
+        }
+    }
+    if {![llength $scan_inputs]} {
+        error "clocks: no scan clock input found at [$gate getName]"
+    }
+    set now [uplevel #0 $measure]
+    set count 0
+    while {$now < 0 && $count < $::shift_delay_limit} {
+        set net [clock_branch $net ${mux}_shift_delay_$count $scan_inputs $::shift_delay_buffer]
+        set_dont_touch [get_cells ${mux}_shift_delay_${count}_buffer]
+        incr count
+        detailed_placement
+        estimate_parasitics -placement
+        set now [uplevel #0 $measure]
+    }
+    puts [format "shift: %s scan clock delayed by %d buffers, offset %.1f ps at SS" $mux $count $now]
+}
+
+# Mean shift-mode arrival of the given pins less that of the reference pins, at one scene. The early arrival
+# is taken, because scan_clk also reaches the divided trees as data, through the divider registers and the
+# muxes' consensus term, and the late arrival there is that data's (592 ps against 311 ps for the clock at a
+# partition's clk_half pin at SS, run hold-fix-2).
+proc shift_offset {pins reference scene} {
+    expr {[mean_pin_arrival $pins $scene scan_clk early] - [mean_pin_arrival $reference $scene scan_clk early]}
+}
+
+# Reads both modes' constraints again, once the scenes exist, so that port budgets follow a changed tree.
+proc read_both_modes {} {
+    set_mode shift
+    read_sdc constraints/rob_top.shift.sdc
+    set_mode func
+    read_timing
+}
+
+# Shift-mode offset of each partition's clk_half pin from its clk_core pin, and of the divided trees' registers
+# from the clk_core registers.
+proc report_shift_offsets {core_registers quarter_registers} {
+    foreach scene {shift_slow shift_fast} {
+        foreach core_pin [port_pins clk_core] half_pin [port_pins clk_half] {
+            puts [format "shift: %s %s pin offset %.1f ps" $scene [get_full_name [$core_pin instance]] \
+                [shift_offset [list $half_pin] [list $core_pin] $scene]]
+        }
+        puts [format "shift: %s clk_quarter registers %.1f ps from clk_core registers" $scene \
+            [shift_offset $quarter_registers $core_registers $scene]]
+    }
+}
+
+# Placement state of every cell, to find what a repair or a legalization changed.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Takes the wires off every net that meets a new, resized or moved cell, so that the router draws it again, and
+# returns the number of such nets.
+proc unroute_changed {before} {
+    set block [ord::get_db_block]
+    set touched {}
+    dict for {name state} [cell_states] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return [dict size $touched]
 }

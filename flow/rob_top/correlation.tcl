@@ -1,5 +1,6 @@
 source flow/rob_top/settings.tcl
 source flow/rob_top/clocks.tcl
+source flow/correlation_wires.tcl
 set ::clock_tree_built 1
 
 # The partition views are taken from beside the chosen build, so that any build can be measured.
@@ -26,32 +27,7 @@ read_corner_views $database
 read_shift_mode
 
 # WIRES
-# A SPEF file is read as it stands. Otherwise the wires are estimated from the placement, from the global
-# routes kept in the database, or extracted and read back as the final report does.
-switch -glob -- $wires {
-    placement {
-        estimate_parasitics -placement
-    }
-    global_route {
-        estimate_parasitics -global_routing
-    }
-    extract {
-        dict for {layer ohms} $cut_resistance {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        }
-        define_process_corner -ext_model_index 0 rcx
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $out/$name.spef
-        read_spef $out/$name.spef
-    }
-    *.spef {
-        read_spef $wires
-    }
-    default {
-        puts "Error: correlation wires $wires are neither placement, global_route, extract nor a SPEF file"
-        exit 1
-    }
-}
+load_wires $wires $out $name
 
 # CLOCK PINS
 # Each register's tree is its functional clock. In shift the same pins are timed on scan_clk.

@@ -65,8 +65,10 @@ clock_tree_synthesis -clk_nets [concat {clk_core scan_clk} $branches] -root_buf 
     -buf_list $clock_buffers -max_skew $clock_max_skew -no_insertion_delay
 
 # SRAM CLOCKS
-# Each SRAM gets a buffer of its own, fed by the nearest leaf of the clk_core register tree, so that it is
-# clocked with the registers and adds no wire to that leaf's flops.
+# Each SRAM gets a buffer of its own, fed from the input of the nearest leaf of the clk_core register tree, so
+# that it is clocked with the registers and adds no wire to that leaf's flops. Fed from the leaf's output, the
+# SRAMs came 59 ps (SS) and 31 ps (FF) after the registers, and their inputs took 3,803 hold buffers against
+# the SRAMs' 50 ps hold time (run hold-budget-1), while reads kept over 100 ps of setup slack.
 set leaves [lmap inst [$block getInsts] {
     if {![string match clkbuf_leaf_*_clk_core_registers [$inst getName]]} continue
     set inst
@@ -80,7 +82,7 @@ foreach iterm $sram_clocks {
         list $inst [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     }]] 0 0]
     set name "[string map {. _} [[$iterm getInst] getName]]_clock"
-    clock_branch [[$nearest findITerm Y] getNet] $name [list $iterm] $sram_clock_buffer
+    clock_branch [[$nearest findITerm A] getNet] $name [list $iterm] $sram_clock_buffer
     [$block findInst ${name}_buffer] setLocation $x $y
     puts "clocks: [[$iterm getInst] getName] clocked from [$nearest getName]"
 }
@@ -97,17 +99,18 @@ set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
 report_clock_targets slow
-# Routed, each branch came out 18 to 36 ps earlier than estimated here (run top-route-8), so every branch
-# aims that much above its target.
-set routing_gain 30.0
-set core_target [expr {$core_insertion + $routing_gain}]
-set divided_target [expr {$divided_insertion + $routing_gain}]
-set port_core_target [expr {$core_target - $port_core_latency}]
-set port_half_target [expr {$divided_target - $port_half_latency}]
+# Estimated with the router's settings, each branch came out this much earlier than on the extracted wires of
+# release 1.0 (run hold-budget-1), so each aims that much below its target.
+set routing_gain {registers_core -9.0 registers_quarter -11.0 registers_half -16.0 ports_core -22.0 ports_half -25.0}
+set core_target [expr {$core_insertion + [dict get $routing_gain registers_core]}]
+set quarter_target [expr {$divided_insertion + [dict get $routing_gain registers_quarter]}]
+set half_target [expr {$divided_insertion + [dict get $routing_gain registers_half]}]
+set port_core_target [expr {$core_insertion - $port_core_latency + [dict get $routing_gain ports_core]}]
+set port_half_target [expr {$divided_insertion - $port_half_latency + [dict get $routing_gain ports_half]}]
 balance_branch clk_core_registers $core_target {mean_clock_arrival clk_core slow}
 balance_branch clk_core_ports $port_core_target {max_pin_arrival clk_core slow}
-balance_branch clk_quarter_registers $divided_target {mean_clock_arrival clk_quarter slow}
-balance_branch clk_half_registers $divided_target {mean_clock_arrival clk_half slow}
+balance_branch clk_quarter_registers $quarter_target {mean_clock_arrival clk_quarter slow}
+balance_branch clk_half_registers $half_target {mean_clock_arrival clk_half slow}
 balance_branch clk_half_ports $port_half_target {max_pin_arrival clk_half slow}
 
 # The port branches are balanced on their latest pin, and each other pin is then delayed to the target, so
@@ -128,15 +131,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# TIMING REPAIR
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# SHIFT HOLD
-# Hold is repaired again with the shift scenes loaded. The func scenes stay, so that their setup is kept.
+# SHIFT CLOCK OFFSET
+# In shift the divided trees take scan_clk without the divider stage, so their registers and the partitions'
+# clk_half pins were clocked well before the clk_core ones (a partition's clk_half pin 76 ps before its clk_core
+# pin at FF, run top-checks-2), while the partition's shift constraints take both pins as one clock. A chain of
+# buffers on the scan clock's way into each divided mux delays that tree in shift alone. The register lists are
+# taken in func, before the shift scenes time every register on scan_clk.
+set core_registers [get_pins -quiet [lsearch -all -inline -not -glob \
+    [lmap pin [all_registers -clock clk_core -edge_triggered -clock_pins] { get_full_name $pin }] u_clock.u_div_*]]
+set quarter_registers [all_registers -clock clk_quarter -edge_triggered -clock_pins]
 read_shift_mode
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+delay_shift_clock u_mux_half {shift_offset [port_pins clk_half] [port_pins clk_core] shift_slow}
+delay_shift_clock u_mux_quarter {shift_offset $quarter_registers $core_registers shift_slow}
+read_both_modes
+estimate_parasitics -placement
+report_shift_offsets $core_registers $quarter_registers
+
+# TIMING REPAIR
+# Both modes are loaded, so that one hold repair serves func and shift.
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $tree_hold_margin
 
 # LEGAL PLACEMENT
 detailed_placement
@@ -144,6 +159,7 @@ check_placement
 estimate_parasitics -placement
 report_clock_skew
 report_stage_timing
+report_shift_offsets $core_registers $quarter_registers
 
 write_db $build/cts.odb
 write_def $build/cts.def

@@ -27,36 +27,7 @@ report_tns
 
 # REPAIR
 # The last misses are repaired on the routed layout with its extracted wires, in both modes.
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
 set before [cell_states]
-
-# SHIFT CLOCK OFFSET
-# In shift the divided trees skip their dividers, so a partition's clk_half pin was clocked 76 ps before its
-# clk_core pin at FF, where the partition's own shift constraints take both pins as one clock, and flat hold
-# missed by 9.2 ps inside it (run top-checks-2). Buffers on the scan clock's way into the clk_half mux delay
-# that tree in shift only, since the functional clocks do not pass them. clk_quarter reaches no partition, and
-# hold repair serves its registers.
-set shift_delay_buffers 5
-set gate [[[mux_output u_mux_half] getFirstOutput] getInst]
-set scan_inputs {}
-foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match *scan_clk* [[$driver getInst] getName]]} {
-        lappend scan_inputs $iterm
-        set net [$iterm getNet]
-    }
-}
-for {set count 0} {$count < $shift_delay_buffers} {incr count} {
-    set net [clock_branch $net u_mux_half_shift_delay_$count $scan_inputs BUFx2_ASAP7_75t_R]
-}
-puts "eco: $shift_delay_buffers buffers ahead of [llength $scan_inputs] inputs of [$gate getName] in shift"
 
 set eco_setup_margin 5
 set eco_hold_margin 10
@@ -78,29 +49,13 @@ foreach inst [$block getInsts] {
         puts "eco: [$inst getName] now [$fast getName], slack was $slack"
     }
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 check_placement
 
 # REROUTE
 # Every net that meets a new, resized or moved cell loses its wires, so that the router draws it again.
-set after [cell_states]
-set touched {}
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [unroute_changed $before] nets rerouted"
 global_route -end_incremental
 set route_report [file normalize $build]/eco_drc.rpt
 detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $route_report -verbose 1

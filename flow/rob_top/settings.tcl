@@ -55,6 +55,13 @@ proc read_views {} {
 proc read_timing {} {
     read_sdc constraints/rob_top.func.sdc
     source $::platform/setRC.tcl
+
+    # setRC.tcl replaces the estimate settings of the stages from the clock tree on, so they are read again.
+    # Without them the tree stage balanced and repaired on the platform's layer values (run hold-budget-1).
+    if {[info exists ::corner_views] && [info exists ::env(LAYOUT_SETTINGS)]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+        source $::env(LAYOUT_SETTINGS)
+    }
 }
 
 # From the clock tree on, both corners are loaded, so that repairs see setup at SS and hold at both. The SRAMs
@@ -77,6 +84,7 @@ proc read_corner_views {database} {
     if {[info exists ::env(LAYOUT_SETTINGS)]} {
         source $::env(LAYOUT_SETTINGS)
     }
+    set ::corner_views 1
 }
 
 # FLOORPLAN
@@ -161,16 +169,26 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 40
 set branch_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
-set balance_buffers {BUFx2_ASAP7_75t_R 27.0 BUFx4f_ASAP7_75t_L 12.0}   ;# cell and its step at SS in ps
+# The balance buffers are LVT like the tree and the partitions' own trees, so that every branch keeps its
+# place at FF too. With RVT steps, the top's clk_half registers came 32 ps before the partitions' at FF.
+set balance_buffers {BUFx2_ASAP7_75t_L 18.0 BUFx4f_ASAP7_75t_L 12.0}   ;# cell and its step at SS in ps
 set balance_buffer_limit 24
 set core_insertion 595.0
 set divided_insertion 714.0
 set port_core_latency 133.8
 set port_half_latency 130.7
+set shift_delay_buffer BUFx2_ASAP7_75t_R
+set shift_delay_limit 16
 
 # TIMING REPAIR
+# The kit's hold cells (HB1xp67 to HB4xp67) fall under the xp pattern of dont_use, and are freed for hold
+# repair alone. HB4xp67 has the area of BUFx4 and several times its delay.
+# Hold is repaired to 10 ps at the tree and to 20 ps on global routes, which is the ECO's 10 ps plus the
+# 10.2 ps that 99.9% of near-critical ends lost from the global-route estimate to extraction (run hold-budget-1).
 set setup_margin 10
+set tree_hold_margin 10
 set hold_margin 20
+set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # GLOBAL ROUTE
 # M2 keeps a quarter of its tracks for pin access. Above it the reserve is smaller, because the east-west
