@@ -16,8 +16,10 @@ TOP_SETUP := $(TOP_FLOW)/settings.tcl $(TOP_SDC) tools/tools.mk tools/top.mk
 # call, and no order of jobs under make -j reaches the top before them. The paths are spelled out, since the
 # partition's own variables are set after this file is read.
 TOP_PORT_ABSTRACT := $(BUILD)/rob_port/abstract
-TOP_PORT_VIEWS := $(TOP_PORT_ABSTRACT)/rob_port.lef $(TOP_PORT_ABSTRACT)/rob_port_slow.lib
-TOP_PORT_CORNER_VIEWS := $(TOP_PORT_VIEWS) $(TOP_PORT_ABSTRACT)/rob_port_fast.lib
+# Every stage reads the settings, which stop on a missing view, so the fast view is one from the floorplan on.
+TOP_PORT_VIEWS := $(TOP_PORT_ABSTRACT)/rob_port.lef $(TOP_PORT_ABSTRACT)/rob_port_slow.lib \
+    $(TOP_PORT_ABSTRACT)/rob_port_fast.lib
+TOP_PORT_CORNER_VIEWS := $(TOP_PORT_VIEWS)
 
 # SYNTHESIS
 # The partitions are black boxes, timed by their slow view.
