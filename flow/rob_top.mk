@@ -56,13 +56,13 @@ $(eval $(call top_stage,place,$(TOP_OUT)/power.odb,$(TOP_FLOW)/stitch.tcl $(TOP_
 TOP_LATE_SETUP := $(TOP_FLOW)/clocks.tcl constraints/rob_top.shift.sdc $(PNR_SETTINGS) $(TOP_PORT_CORNER_VIEWS)
 $(eval $(call top_stage,cts,$(TOP_OUT)/place.odb,$(TOP_LATE_SETUP),$(TOP_OUT)/cts.def))
 $(eval $(call top_stage,groute,$(TOP_OUT)/cts.odb,$(TOP_LATE_SETUP)))
-$(eval $(call top_stage,route,$(TOP_OUT)/groute.odb,$(TOP_LATE_SETUP),$(TOP_OUT)/route.def))
+$(eval $(call top_stage,route,$(TOP_OUT)/groute.odb,$(TOP_LATE_SETUP) $(TOP_FLOW)/spread.tcl,$(TOP_OUT)/route.def))
 $(eval $(call top_stage,fill,$(TOP_OUT)/route.odb,$(TOP_LATE_SETUP)))
 
 # The final stage is an ECO on the routed and filled layout, which repairs the last misses on extracted wires.
 # It writes the layout that sign-off reads (DEF), the netlist that the own checks and the hand-off read, and the
 # extracted wires of the filled layout that it repaired on.
-$(eval $(call top_stage,final,$(TOP_OUT)/fill.odb,$(TOP_LATE_SETUP),$(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/fill.spef))
+$(eval $(call top_stage,final,$(TOP_OUT)/fill.odb,$(TOP_LATE_SETUP) $(TOP_FLOW)/spread.tcl,$(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/fill.spef))
 
 # PARTITION STAND-IN, BEFORE THE PARTITION HAS VIEWS
 # Only for the time before the partition is routed: a netlist synthesized without the partition's timing, a LEF

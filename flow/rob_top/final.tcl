@@ -1,5 +1,6 @@
 source flow/rob_top/settings.tcl
 source flow/rob_top/clocks.tcl
+source flow/rob_top/spread.tcl
 set ::clock_tree_built 1
 read_corner_views $build/fill.odb
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -58,7 +59,12 @@ check_placement
 puts "eco: [unroute_changed $before] nets rerouted"
 global_route -end_incremental
 set route_report [file normalize $build]/eco_drc.rpt
-detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $route_report -verbose 1
+set route_options [list -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $route_report -verbose 1]
+detailed_route {*}$route_options
+
+# A net to a new hold cell was once left open where the crossbar is densest (run hold-fix-3), so the ECO
+# spreads cells around what the router leaves, as the route stage does.
+spread_violations $route_options $route_report
 
 # FILLERS
 filler_placement $fill_cells
