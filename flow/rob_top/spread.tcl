@@ -8,8 +8,13 @@ proc spread_violations {route_options route_report} {
         set report [open $route_report]
         set text [read $report]
         close $report
-        set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
-        if {![llength $boxes]} break
+        set number {\s*([-0-9.]+),\s*([-0-9.]+)\s*}
+        set boxes [regexp -all -inline "bbox = \\($number\\) - \\($number\\)" $text]
+        set violations [regexp -all {violation type} $text]
+        if {$violations != [llength $boxes] / 5} {
+            error "route: $route_report holds $violations violations, of which [expr {[llength $boxes] / 5}] could be read"
+        }
+        if {!$violations} break
         set crowded {}
         foreach {match x0 y0 x1 y1} $boxes {
             set left [expr {int($x0 * $dbu) - $reach}]
@@ -24,7 +29,7 @@ proc spread_violations {route_options route_report} {
             }
         }
         set crowded [lsort -unique $crowded]
-        puts "route: [expr {[llength $boxes] / 5}] violations, [llength $crowded] cells around them spread"
+        puts "route: $violations violations, [llength $crowded] cells around them spread"
         set before [cell_states]
         global_route -start_incremental
         set_placement_padding -instances [get_cells $crowded] -left 1 -right 1
