@@ -84,14 +84,28 @@ FLAT_OUT := $(CHECKS_OUT)/flat
 CLOCKS_OUT := $(CHECKS_OUT)/clocks
 SCAN_OUT := $(CHECKS_OUT)/scan
 
+# SRAM VIEWS
+# The platform's SRAM views carry no macro attribute. A session that links the routed netlists, as these
+# checks do, then takes the SRAMs for registers, and the sign-off helper made an SRAM clock pin the reference
+# of the top's port budgets, which its rule leaves to registers (run hold-fix-3). The sessions read run-time
+# copies of the two views with the attribute.
+CHECK_SRAM_VIEWS := $(CHECKS_OUT)/sram_views
+CHECK_SRAM_LIBS := $(CHECK_SRAM_VIEWS)/fakeram_256x128.lib $(CHECK_SRAM_VIEWS)/fakeram_256x64.lib
+
+$(CHECK_SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/^cell($*) {$$/a\    is_macro_cell : true ;' $< > $@
+	@grep -q 'is_macro_cell' $@ || { echo "FAIL sram views: no cell group $* in $<"; rm -f $@; exit 1; }
+
 # $(1) level, $(2) mode, $(3) corner
 routed_setup = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_PORT_NETLIST=$(CHECK_PORT_FINAL) \
-	CHECK_PORT_SPEF=$(CHECK_PORT_SPEF) CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF)
+	CHECK_PORT_SPEF=$(CHECK_PORT_SPEF) CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
+	CHECK_SRAM_VIEWS=$(CHECK_SRAM_VIEWS)
 
 # FLAT TIMING
 # The partition's functional run writes the slack of its own crossings, which the top's run compares with
 # every instance. An old file is removed first, so that the top is never compared with a stale one.
-check-flat-timing: $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF)
+check-flat-timing: $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF) $(CHECK_SRAM_LIBS)
 	@mkdir -p $(FLAT_OUT)
 	@rm -f $(FLAT_OUT)/*.crossings
 	@status=0; \
@@ -111,7 +125,7 @@ check-flat-timing: $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF)
 # CLOCK TREES
 # The functional run of each corner sorts the registers by tree, and the shift run of the same corner reads
 # that sorting, so the modes run in this order.
-check-clocks: $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF)
+check-clocks: $(CHECK_PORT_FINAL) $(CHECK_PORT_SPEF) $(CHECK_SRAM_LIBS)
 	@mkdir -p $(CLOCKS_OUT)
 	@rm -f $(CLOCKS_OUT)/*/offsets_*.txt $(CLOCKS_OUT)/*/registers_*.txt
 	@status=0; \
@@ -172,7 +186,7 @@ endef
 check-scan-shift-port: $(CHECK_PORT_FINAL) $(SCAN_OUT)/cells.f checks/scan_shift.sv
 	$(call scan_shift_level,rob_port,$(CHECK_PORT_FINAL),)
 
-check-scan-shift-top: $(CHECK_PORT_FINAL) $(SCAN_OUT)/cells.f checks/scan_shift.sv
+check-scan-shift-top: $(CHECK_PORT_FINAL) $(SCAN_OUT)/cells.f checks/scan_shift.sv $(CHECK_SRAM_LIBS)
 	$(call scan_shift_level,rob_top,$(CHECK_PORT_FINAL) $(CHECK_TOP_FINAL),+define+SCAN_TOP $(SCAN_SRAM_MODELS))
 
 check-scan-shift: $(addprefix check-scan-shift-,$(patsubst rob_%,%,$(CHECK_LEVELS)))

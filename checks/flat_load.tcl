@@ -75,9 +75,10 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 if {$level eq "rob_top"} {
+    set sram_views [setting CHECK_SRAM_VIEWS]
     foreach sram {fakeram_256x128 fakeram_256x64} {
         read_lef [readable $platform/lef/$sram.lef]
-        read_liberty [readable $platform/lib/NLDM/$sram.lib]
+        read_liberty [readable $sram_views/$sram.lib]
     }
 }
 

@@ -17,7 +17,7 @@ HOLD_TOP_DEFS = cts=$(HOLD_BUILD)/rob_top/cts.def groute=$(HOLD_BUILD)/rob_top/r
 hold_session = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_HOLD_VIEW=$(4) \
 	CHECK_PORT_NETLIST=$(HOLD_BUILD)/rob_port/final.v CHECK_PORT_SPEF=$(HOLD_BUILD)/rob_port/final.spef \
 	CHECK_TOP_NETLIST=$(HOLD_BUILD)/rob_top/final.v CHECK_TOP_SPEF=$(HOLD_BUILD)/rob_top/final.spef \
-	CHECK_HOLD_OUT=$(HOLD_OUT) CHECK_HOLD_DEFS="$$([ $(1) = rob_top ] && echo '$(HOLD_TOP_DEFS)' || echo '$(HOLD_PORT_DEFS)')" \
+	CHECK_SRAM_VIEWS=$(CHECK_SRAM_VIEWS) CHECK_HOLD_OUT=$(HOLD_OUT) CHECK_HOLD_DEFS="$$([ $(1) = rob_top ] && echo '$(HOLD_TOP_DEFS)' || echo '$(HOLD_PORT_DEFS)')" \
 	$(call check_session,checks/hold_buffers.tcl)
 
 # COUNT
@@ -31,7 +31,7 @@ hold-count:
 # the shift session reads, so func runs first. The partition's functional sessions run twice: as sign-off
 # reads its constraints (one corner, that corner's pin offset) and as its layout flow loaded them (both
 # corners, the SS offset and 144 ps from clk_half to clk_core), which is the view that its repair saw.
-hold-budget: hold-count
+hold-budget: hold-count $(CHECK_SRAM_LIBS)
 	@rm -f $(HOLD_OUT)/*.*.*.tsv $(HOLD_OUT)/tree_*.txt $(HOLD_OUT)/classes.tsv $(HOLD_OUT)/times.txt
 	@status=0; \
 	for level in rob_port rob_top; do \

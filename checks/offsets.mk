@@ -18,7 +18,7 @@ offsets_check = ( status=0; rm -f $(1)/pairs_*.txt $(1)/crossing_offsets.rpt; \
 	CHECK_STEP=report CHECK_CORNERS="$(CHECK_CORNERS)" CHECK_OUT=$(1) tclsh checks/crossing_offsets.tcl || status=1; \
 	exit $$status )
 
-check-offsets:
+check-offsets: $(CHECK_SRAM_LIBS)
 	@mkdir -p $(OFFSETS_OUT)
 	@$(call offsets_check,$(OFFSETS_OUT),$(CHECK_PORT_SPEF)) 2>&1 | tee $(OFFSETS_OUT)/check.log
 
