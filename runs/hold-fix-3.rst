@@ -14,9 +14,12 @@ that lands:
   the scan clock into each divided mux until that side is no longer ahead of
   the ``clk_core`` side at SS.
 
-It was built from an empty build folder in a clean clone of the commits
-``8b8dc99`` to ``8e7351d`` and on (see "Clean build" below). The partition
-equals that of the first build of this run byte for byte.
+It was built in a clean clone from an empty build folder, started at commit
+``8b8dc99`` and taken on through the fixes of "Clean build" below to commit
+``ddfcf8d``, with each stage run again wherever the content of its inputs had
+changed, so every stage stands on ``ddfcf8d``'s files. No flow file changed
+after that commit. The partition equals that of the first build of this run
+byte for byte (sha256 of ``final.def``).
 
 Results
 -------
@@ -142,7 +145,7 @@ own before the build went on:
 * The ECO's router left a net to its new hold cell open where the crossbar is
   densest, and extraction refused the layout (``RCX-0570``). The ECO now
   spreads the cells around what its route leaves, as the route stage does
-  (``8e7351d``), and cleared it in one round.
+  (``8e7351d``), and cleared it in one round (``ddfcf8d``).
 * The spreading read the router's report with no space inside the box's
   brackets, which the ECO's report has, and so passed over the open net. It
   now reads both and stops on a violation that it cannot read.
