@@ -11,10 +11,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # PORT BUFFERS
-# A port that meets the top's own logic gets a buffer of its own beside its pin. A port that reaches only
-# partition pins is buffered inside the partition. The buffers are kept through the repairs. The scan ports
-# are buffered once their chains are stitched. The clock ports get the root buffers of their trees instead, as
-# a buffer here would leave an unbuffered wire to the clock unit, out of reach of the tree builder.
+# Every port gets a buffer of its own beside its pin, also one that reaches only partition pins, which are
+# buffered inside the partition as well: the top's sign-off reads a partition as a block and asks for a buffer
+# at each port that switches. Release 1.0 passed that check only through the hold buffers that its repairs had
+# put on those ports (run hold-fix-3). The buffers are kept through the repairs. The scan ports are buffered once
+# their chains are stitched. The clock ports get the root buffers of their trees instead, as a buffer here
+# would leave an unbuffered wire to the clock unit, out of reach of the tree builder.
 proc buffer_ports_to_logic {skip} {
     set block [ord::get_db_block]
     set count 0
@@ -26,8 +28,6 @@ proc buffer_ports_to_logic {skip} {
         if {[string match port_net_* [$net getName]]} continue
         set logic 0
         foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock]} continue
             if {[string match port_buffer_* [[$iterm getInst] getName]]} { set logic 0; break }
             set logic 1
         }
