@@ -487,8 +487,8 @@ out. The plan was fixed as follows.
        flow's corner and offset set-up was checked first.
      - Run ``hold-budget-1`` (every partition buffer classed by cause); flat
        timing of all eight instances at SS and FF in each routed attempt
-       (``hold-fix-2``).
-     - passes in ``hold-fix-2``
+       (``hold-fix-2``, ``hold-fix-3``).
+     - passes in ``hold-fix-3``
    * - DR-11
      - An attempt removes partition buffers or moves the scan-clock delay into
        the cts stage. Both global routes look clean, and flat shift hold then
@@ -500,7 +500,8 @@ out. The plan was fixed as follows.
      - The attempt records give the worst path that ends inside a partition
        in each mode and corner, and the shift-mode offset between each
        partition's two clock pins (``INFO inside`` lines of the flat check).
-     - passes in ``hold-fix-2``
+     - failed in ``hold-fix-2`` (shift hold -29.6 ps at FF inside every
+       partition), passes in ``hold-fix-3``
    * - DR-12
      - A crossing register is qualified with a phase enable that is true in
        the core cycle that ends at an aligned edge, so it launches on the edge

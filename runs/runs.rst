@@ -530,11 +530,11 @@ beside this file.
      - hold-fix-2.rst
    * - hold-fix-3
      - both
-     - final, from an empty build folder in a clean clone; SRAMs clocked from the leaf's input, shift delay on early arrivals (4 and 3 buffers at cts); 7,855 hold cells (top 5,767, partition 261), ECO 1 hold cell and 47 nets; own checks pass; sign-off in parts
-     - +12.3 (top, final report); +16.0 flat
+     - final, from an empty build folder in a clean clone; SRAMs clocked from the leaf's input, shift delay on early arrivals (3 and 4 buffers at cts), a port buffer at every top port; 6,553 hold cells (top 4,465, partition 261), ECO none; own checks pass; sign-off in parts
+     - +29.2 (top, final report and flat)
      - 0
-     - +13.2 (top, final report); +10.1 flat
-     - 215
+     - +11.8 (top, final report); +10.1 flat
+     - 721
      - 0
-     - 9,707.8 (top), 2,735.8 (partition), sign-off
+     - 9,786.7 (top), 2,735.8 (partition), sign-off
      - hold-fix-3.rst
