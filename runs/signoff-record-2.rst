@@ -1,0 +1,207 @@
+Whole sign-off run that records the figures of release 1.1's layout
+====================================================================
+
+Run ``signoff-record-2`` is a whole sign-off of both levels with ``--record``,
+made on commit ``1d2c5f2``, whose layout files are those of run
+``hold-fix-3`` (commit ``9b0bca3``; ``1d2c5f2`` adds only the README's CI
+line):
+
+* a clean clone of the commit, with ``build/`` a link to an empty folder under
+  ``/var/cache`` and ``signoff/pending`` empty, so the run is judged with the
+  list that the release has; the lock beside the clone, so the lock check
+  runs;
+* the command ``make -j2 signoff SIGNOFF_FLAGS=--record``: both levels from
+  RTL to GDS, our own checks (``signoff-checks``), and
+  ``signoff run -j 10 --record`` on each level, without the release bars;
+  nothing else ran on the machine but a one-minute log of the load, free
+  memory and the run log's last line;
+* started 2026-12-25 23:34:43 UTC, in the second minute of the session.
+
+An earlier attempt
+------------------
+
+A first attempt of this run, on the same commit and with the same command,
+started at 19:29 UTC the same day. It gave no verdict: the session's machine
+was stopped while the top's shift-mode timing audit ran, and its build and
+log went with the machine. No check had failed in it up to then. It is not
+counted here; every line below is of the second attempt, which repeats the
+whole run from an empty folder. Unlike the first attempt, this clone has the
+lock beside it, so the lock check ran (in the first it was not applicable).
+
+Why a whole run
+---------------
+
+The record check (``signoff help project``, section "record") holds the main
+figures of a level within 2% of ``runs/signoff.csv`` and, in a whole run,
+wants every recorded figure of the level listed. The top's figures of the
+constrained and exceptions checks come only after both timing audits, so a
+run with ``--only`` would leave them out. The layout on ``main`` changed
+since release 1.0 (runs ``hold-fix-1`` to ``hold-fix-3``), so both levels'
+rows are renewed from one whole run.
+
+Partition
+---------
+
+The partition's layout was built from RTL in the clone from 23:34:43 UTC,
+and its sign-off (``signoff run -j 10 --record signoff/rob_port.toml``) ran
+from 23:35:31 to about 23:41:23 UTC. It printed, with the seconds since its
+start::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  grid         7 of 7 items passed, 57 s
+   PASS  lvs          7 of 7 items passed, 80 s
+   PASS  equiv        5 of 5 items passed, 83 s
+   PASS  crossings    3 of 3 items passed, 91 s
+   PASS  electrical   13 of 13 items passed, 102 s
+   PASS  parasitics   3 of 3 items passed, 103 s
+   PASS  slack        30 of 30 items passed, 103 s
+   PASS  corners      11 of 11 items passed, 103 s
+   PASS  routing      6 of 6 items passed, 134 s
+   PASS  bench        13 of 13 items passed, 141 s
+   PASS  coverage     3 of 3 items passed, 169 s
+   PASS  rtl          6 of 6 items passed, 213 s
+   PASS  clocks       13 of 13 items passed, 238 s
+   PASS  constrained  19 of 19 items passed, 238 s
+   PASS  exceptions   3 of 3 items passed, 238 s
+   PASS  sdc          21 of 21 items passed, 239 s
+   PASS  power        4 of 4 items passed, 304 s
+   PASS  drc          3 of 3 items passed, 308 s
+   PASS  gatesim      18 of 18 items passed, 309 s
+   PASS  ir           2 of 2 items passed, 328 s
+   PASS  mutants      2 of 2 items passed, 352 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rob_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+With ``--record`` the record check only writes, so it is not applicable in
+this run; the other 27 checks passed, the lock check among them (the
+project's testbench and limits equal the locked ones).
+
+Of the partition's 16 rows in ``runs/signoff.csv``, the run changed five
+against release 1.0's (``git diff`` in the clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0 (``signoff-record-1``)
+     - this run
+   * - ``cell_area_um2``
+     - 2,819.52
+     - 2,735.78
+   * - ``hold_slack_ns``
+     - 0.012716
+     - 0.009406
+   * - ``power_mw``
+     - 5.17378
+     - 5.09301
+   * - ``setup_slack_ns``
+     - 0.011678
+     - 0.014508
+   * - ``wire_length_um``
+     - 144,166
+     - 143,283
+
+The other eleven (the three bench figures, core and die area, 20,413 timed
+endpoints, 7 exceptions over 16 endpoints, max-delay constraints 1 ns, the
+period and 14,919 cells after synthesis) are written unchanged. The hold
+slack falls by 3.3 ps: the partition's hold repair now works only on ends
+below its margin (run ``hold-fix-1``), with 261 hold cells against 1,285;
+it stays positive at every corner.
+
+Layout
+------
+
+The layout of both levels took eight minutes in the clone (23:34:43 to
+23:42:06 UTC, when the top's GDS was written). Its figures equal those of
+run ``hold-fix-3``: the top's final report gives worst setup slack +29.20 ps
+and worst hold slack +11.80 ps, the partition's +10.09 ps hold; the own
+checks below give the same lines as that run. The build folder of run
+``hold-fix-3`` is not on this machine any more, so the two were not
+compared by hash. The sha256 of this run's layout files, for the release
+run to compare with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``rob_port/final.def``
+     - ``93fa9b2131084f1f09e55462b6aa111464fac619451e4cd6bde0cf83178bcd76``
+   * - ``rob_port/final.v``
+     - ``e0e440411e1961ededc49f72fcbe4a398fcbafe029ee6e02c0fce0a94c07ceaf``
+   * - ``rob_port/final.spef``
+     - ``111c5e26048b7b947c8dd8725e2c8e585b57018951f8f55f9d6d37baab4701ca``
+   * - ``rob_port/abstract/rob_port_slow.lib``
+     - ``062eddab1af2d3abd4f5f1f60b3d9bb9b051c22152409d109780670fb74aa6f8``
+   * - ``rob_port/abstract/rob_port_typical.lib``
+     - ``7bc9c215644b38f02a12da70c88383e61f22862a4b5cb6ede2ce472e5a792471``
+   * - ``rob_port/abstract/rob_port_fast.lib``
+     - ``91f1d58c95c734527c7346f71362499957e396d328e4df4f254547fc729595ec``
+   * - ``rob_port/abstract/rob_port.lef``
+     - ``c7b882d32f8f8a88b77d2814fff55c55b595750020c0c7dac662f5bed6025a2d``
+   * - ``rob_top/final.def``
+     - ``b285edea81cb1a0747cbc5b78b362c20480e676d246f068944f0394daf56fcb6``
+   * - ``rob_top/final.v``
+     - ``64d946b0076145e9a3751da264c87e28cf5a0adb356e9ebbd67977caee0f745a``
+   * - ``rob_top/final.spef``
+     - ``b63aa7e76e0e574976f31d8292cfe25ded94f89b4ec6102ef602f57876617dcc``
+
+Own checks
+----------
+
+All passed (``signoff-checks: all passed``, about 23:44 UTC), with the
+figures of run ``hold-fix-3``:
+
+* flat timing of both levels in both modes at SS and FF: the top's worst
+  setup +29.2 ps (func, SS), worst hold +10.1 ps (func and shift, FF, inside
+  ``u_port7``, ``u_fifo.entry[4][100]`` to ``u_fifo.entry[3][129]`` at SI);
+  the shift-mode offset between each partition's two clock pins +18.2 to
+  +20.3 ps at SS and +6.4 to +9.1 ps at FF;
+* clock insertion at SS: ``clk_core`` 599.7 ps, ``clk_half`` 687.2 ps,
+  ``clk_quarter`` 707.1 ps, spreads 37.6, 33.6 and 1.9 ps;
+* the offset at all 31,516 crossing register pairs, worst deviation -35.4 ps
+  at SS and -19.3 ps at FF;
+* scan shift through 2 chains in the partition and 8 at the top; floorplan
+  and outline (utilization 51.8%, die 565.92 x 206.01 um, 2.747:1); SLVT share
+  0 of 69,117 cells; four-state control outputs (553 samples); divider
+  alignment on the RTL and the routed netlist.
+
+Top
+---
+
+The top's sign-off (``signoff run -j 10 --record signoff/rob_top.toml``)
+started at 23:42:06 UTC, beside the own checks, as ``make -j2`` runs them.
+
+Progress as it was written
+--------------------------
+
+This record is written while the run goes; this section says how far it had
+got when it was last written.
+
+* 23:46 UTC: the check lines so far, with the seconds since the top's
+  sign-off started::
+
+     N/A   frozen       the configuration freezes nothing
+     N/A   rebuilt      no [[rebuilt]] view is listed
+     PASS  lock         3 of 3 items passed, 0 s
+     PASS  design       14 of 14 items passed, 1 s
+     PASS  bench        13 of 13 items passed, 30 s
+     PASS  coverage     3 of 3 items passed, 36 s
+     PASS  size         2 of 2 items passed, 51 s
+     PASS  structure    7 of 7 items passed, 55 s
+     N/A   antenna      the kit has no antenna rules
+     PASS  rtl          6 of 6 items passed, 170 s
+     PASS  equiv        6 of 6 items passed, 179 s
+
+  The rest, the two timing audits among them, is still to come.
