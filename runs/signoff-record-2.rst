@@ -189,7 +189,7 @@ Progress as it was written
 This record is written while the run goes; this section says how far it had
 got when it was last written.
 
-* 23:46 UTC: the check lines so far, with the seconds since the top's
+* 01:40 UTC: the check lines so far, with the seconds since the top's
   sign-off started::
 
      N/A   frozen       the configuration freezes nothing
@@ -203,5 +203,19 @@ got when it was last written.
      N/A   antenna      the kit has no antenna rules
      PASS  rtl          6 of 6 items passed, 170 s
      PASS  equiv        6 of 6 items passed, 179 s
+     PASS  gatesim      20 of 20 items passed, 361 s
+     PASS  mutants      2 of 2 items passed, 441 s
+     PASS  lvs          7 of 7 items passed, 883 s
+     PASS  placement    4 of 4 items passed, 1200 s
+     PASS  crossings    5 of 5 items passed, 1262 s
+     PASS  drc          3 of 3 items passed, 1296 s
+     PASS  grid         7 of 7 items passed, 1365 s
+     PASS  parasitics   3 of 3 items passed, 2698 s
+     PASS  electrical   13 of 13 items passed, 2698 s
+     PASS  slack        36 of 36 items passed, 2700 s
+     PASS  corners      11 of 11 items passed, 2700 s
 
-  The rest, the two timing audits among them, is still to come.
+  The shift-mode timing audit at SS has run since 00:27 UTC, one thread,
+  alone on the machine. The func-mode audit, power, IR drop and the checks
+  that wait on the audits (exceptions, clocks, constrained, sdc), macros,
+  routing, levels, goals and record are still to come.
