@@ -538,3 +538,13 @@ beside this file.
      - 0
      - 9,786.7 (top), 2,735.8 (partition), sign-off
      - hold-fix-3.rst
+   * - signoff-record-2
+     - both
+     - make -j2 signoff SIGNOFF_FLAGS=--record on a clean clone of 1d2c5f2 (the layout of hold-fix-3, empty pending list), no release bars; SIGNOFF PASS rob_port (27 passed, lock among them) and SIGNOFF PASS rob_top (29 passed); both levels' rows renewed in signoff.csv, top power 130.02 mW
+     - +30.3 (top sign-off)
+     - 0
+     - +7.0 (top sign-off)
+     - n/a
+     - 0
+     - 9,786.7 (top), 2,735.8 (partition), sign-off
+     - signoff-record-2.rst

@@ -181,41 +181,139 @@ Top
 ---
 
 The top's sign-off (``signoff run -j 10 --record signoff/rob_top.toml``)
-started at 23:42:06 UTC, beside the own checks, as ``make -j2`` runs them.
+started at 23:42:06 UTC, beside the own checks, as ``make -j2`` runs them,
+and ended at about 04:13:12 UTC (16,266 s, 4 h 31 min); ``make`` exited 0 at
+04:13:26 UTC, 4 h 39 min after the run's start. It printed, with the seconds
+since its start::
 
-Progress as it was written
---------------------------
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        13 of 13 items passed, 30 s
+   PASS  coverage     3 of 3 items passed, 36 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 55 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          6 of 6 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 179 s
+   PASS  gatesim      20 of 20 items passed, 361 s
+   PASS  mutants      2 of 2 items passed, 441 s
+   PASS  lvs          7 of 7 items passed, 883 s
+   PASS  placement    4 of 4 items passed, 1200 s
+   PASS  crossings    5 of 5 items passed, 1262 s
+   PASS  drc          3 of 3 items passed, 1296 s
+   PASS  grid         7 of 7 items passed, 1365 s
+   PASS  parasitics   3 of 3 items passed, 2698 s
+   PASS  electrical   13 of 13 items passed, 2698 s
+   PASS  slack        36 of 36 items passed, 2700 s
+   PASS  corners      11 of 11 items passed, 2700 s
+   PASS  power        3 of 3 items passed, 8564 s
+   PASS  exceptions   3 of 3 items passed, 15089 s
+   PASS  clocks       16 of 16 items passed, 15089 s
+   PASS  constrained  19 of 19 items passed, 15089 s
+   PASS  sdc          20 of 20 items passed, 15091 s
+   PASS  macros       15 of 15 items passed, 15154 s
+   PASS  ir           2 of 2 items passed, 15787 s
+   PASS  routing      6 of 6 items passed, 16266 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rob_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-This record is written while the run goes; this section says how far it had
-got when it was last written.
+Every check that applies passed, with an empty pending list; no release bars
+were applied.
+Against release 1.0's record run (``signoff-record-1``: 29 passed, the same
+checks), the levels check passed as before: it reads the partition's own
+run of this build, under ``build/signoff``.
 
-* 01:40 UTC: the check lines so far, with the seconds since the top's
-  sign-off started::
+Of the top's 17 rows in ``runs/signoff.csv``, the run changed six against
+release 1.0's:
 
-     N/A   frozen       the configuration freezes nothing
-     N/A   rebuilt      no [[rebuilt]] view is listed
-     PASS  lock         3 of 3 items passed, 0 s
-     PASS  design       14 of 14 items passed, 1 s
-     PASS  bench        13 of 13 items passed, 30 s
-     PASS  coverage     3 of 3 items passed, 36 s
-     PASS  size         2 of 2 items passed, 51 s
-     PASS  structure    7 of 7 items passed, 55 s
-     N/A   antenna      the kit has no antenna rules
-     PASS  rtl          6 of 6 items passed, 170 s
-     PASS  equiv        6 of 6 items passed, 179 s
-     PASS  gatesim      20 of 20 items passed, 361 s
-     PASS  mutants      2 of 2 items passed, 441 s
-     PASS  lvs          7 of 7 items passed, 883 s
-     PASS  placement    4 of 4 items passed, 1200 s
-     PASS  crossings    5 of 5 items passed, 1262 s
-     PASS  drc          3 of 3 items passed, 1296 s
-     PASS  grid         7 of 7 items passed, 1365 s
-     PASS  parasitics   3 of 3 items passed, 2698 s
-     PASS  electrical   13 of 13 items passed, 2698 s
-     PASS  slack        36 of 36 items passed, 2700 s
-     PASS  corners      11 of 11 items passed, 2700 s
+.. list-table::
+   :header-rows: 1
 
-  The shift-mode timing audit at SS has run since 00:27 UTC, one thread,
-  alone on the machine. The func-mode audit, power, IR drop and the checks
-  that wait on the audits (exceptions, clocks, constrained, sdc), macros,
-  routing, levels, goals and record are still to come.
+   * - Figure
+     - release 1.0 (``signoff-record-1``)
+     - this run
+   * - ``cell_area_um2``
+     - 11,284.1
+     - 9,786.66
+   * - ``hold_slack_ns``
+     - 0.016944
+     - 0.006995
+   * - ``power_mw``
+     - 132.06
+     - 130.016
+   * - ``setup_slack_ns``
+     - 0.00887
+     - 0.030288
+   * - ``synth_cells``
+     - 48,654
+     - 48,624
+   * - ``wire_length_um``
+     - 1.46304e6
+     - 1.4088e6
+
+The other eleven (the three bench figures, core and die area, die aspect
+2.747, the period, 65,709 timed endpoints, 12 exceptions over 78 endpoints
+and max-delay constraints 4.514 ns) are written unchanged. The setup and hold
+slack and the cell area equal those of the sign-off's slack and power checks
+run alone on run ``hold-fix-3``'s layout (+30.3 ps, +7.0 ps, 9,786.7 um2).
+The hold slack of +7.0 ps is at FF in both modes, at the SRAM
+``u_bank_g1w2.u_sram`` (from ``u_select.wdata[0]`` of bank 6; the reports
+``timing/func/FF/hold.rpt`` and ``timing/shift/FF/hold.rpt`` of the top's
+sign-off folder), a path that rests on the
+SRAM's typical-only timing view (the sign-off notes it as an estimate).
+
+The top's synthesis gives 30 fewer cells (48,624 as the sign-off counts them,
+48,642 in the flow's synthesis log with the eight partitions and ten SRAMs).
+The RTL, the top's constraints and the synthesis script are those of release
+1.0; the one input that changed is the partition's slow timing view, which the
+top's synthesis reads and which the partition's new layout rewrote.
+
+Power
+-----
+
+The top's power is 130.02 mW, against 132.06 mW in release 1.0. Its parts
+(``report.json``): internal 45.69, switching 14.27 and leakage 1.31 mW of
+the top's own cells, and 98.01 mW for the macros (98.7 mW in release 1.0).
+The power check notes::
+
+   note: each rob_port counts with the 5.093 mW of its own run
+
+so the eight partitions give 40.74 mW of the macro share. Run ``hold-fix-3``
+read 89.27 mW at the top, with a macro share of 57.3 mW: 40.7 mW less, eight
+times the partition's 5.09 mW. That run ran the top's power check with
+``--only`` while the partition's sign-off run had been written to a folder of
+its own (``--out``), and the sign-off counts a hardened block with its own
+run's power, found under ``build/signoff`` or at the block's report
+(``signoff help levels``, section "A hardened block"; ``signoff help
+layout``, section "power"). That is the likely cause of the low figure in
+``hold-fix-3``; its build is not on this machine any more, so it was not
+looked at again. The figure of this run is the one that counts.
+
+IR drop at the top is 0.53% (3.7 mV), as in run ``hold-fix-3``.
+
+Times
+-----
+
+* The shift-mode timing audit at SS ran from 00:27:04 to 01:59:32 UTC (92
+  minutes), the func-mode audit from 02:04:36 to 03:53:32 UTC (109
+  minutes), one thread each, alone on the machine (the load stayed at 1.0);
+  in release 1.0's record run they took 125 and 120 minutes. The exceptions,
+  clocks, constrained and sdc lines followed at 15,089 to 15,091 s.
+* The power session ran from 01:59:33 to 02:04:35 UTC, after the shift
+  audit (the power line at 8,564 s); the drop analysis, the macros check and
+  the routing check came after the func audit (15,154 to 16,266 s).
+
+The rows
+--------
+
+``runs/signoff.csv`` of the clone after the run, with both levels' rows as
+the run wrote them, is committed as it stands, in the commit that adds this
+section. The commits between ``1d2c5f2`` and it change only this record, the
+table of runs and the README, which no build rule and no check reads; the
+files that the run built from are those of ``1d2c5f2``. The release run of
+release 1.1 (``make -j2 release`` on a clean clone of that commit) is next.
