@@ -157,6 +157,22 @@ run to compare with:
    * - ``rob_top/final.spef``
      - ``b63aa7e76e0e574976f31d8292cfe25ded94f89b4ec6102ef602f57876617dcc``
 
+Hold cells
+----------
+
+``make hold-count`` on this run's build (run after the sign-off had ended, on
+its build folder; the script reads the DEFs, the final netlists and the stage
+logs) printed::
+
+   INFO placed     rob_top: 70903 placed cells, 4465 of them hold buffers, 66438 others
+   INFO placed     rob_port: 17283 placed cells, 261 of them hold buffers, 17022 others
+   HOLD COUNT top 4465, partition 261, top + 8 x partition 6553
+   HOLD COUNT PASS
+
+the figures of run ``hold-fix-3``: at the top 1,635 from the cts stage, 2,830
+from global route and none from the final ECO; in the partition 245 from cts
+and 16 from the route stage.
+
 Own checks
 ----------
 
