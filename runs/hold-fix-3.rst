@@ -145,6 +145,13 @@ change, so the partitions' views read less power at the top than before. We
 have not found why; the partition's own sign-off gives 5.09 against 5.17 mW.
 Both figures are estimates, as the sign-off notes.
 
+Added after the whole record run ``signoff-record-2`` on this layout: there
+the top's power is 130.02 mW with a macro share of 98.01 mW, and the power
+check notes that each partition counts with the 5.093 mW of its own run. The
+40.7 mW that this run's figure lacks is eight times that; this run's top
+power check ran with ``--only`` while the partition's own sign-off run stood
+in a folder of its own (see ``signoff-record-2``, section "Power").
+
 Port buffers
 ------------
 
