@@ -548,3 +548,13 @@ beside this file.
      - 0
      - 9,786.7 (top), 2,735.8 (partition), sign-off
      - signoff-record-2.rst
+   * - handoff-5-rebuilt
+     - both
+     - make -j2 handoff on a clean clone of da7ce67 (release 1.0) from an empty build folder: the 24 hand-off files and their sha256, as the reference for release 1.1's hand-off; GDS sizes and session slacks equal handoff-5's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff-5-rebuilt.rst
