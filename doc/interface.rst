@@ -420,7 +420,9 @@ Link protocol
 
 A beat is a ``clk_half`` cycle with ``lnk_valid`` high. The other link inputs
 are ignored without it. A write is eight beats, which need not be in
-consecutive cycles.
+consecutive cycles. A write that stops after its word 0 has claimed a slot in
+the top holds that slot, and so its flow on every link, until it ends, is cut
+or ``rst_half_n`` aborts it.
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +465,9 @@ header lane is not part of the message. A write whose CRC matches is good.
 Filter
 ~~~~~~
 
-The partition samples its head copy ``h`` of the write's flow at beat 0 and
-judges the write at beat 1, with ``d = (seq - h) mod 4096``:
+The partition samples its head copy ``h`` of the write's flow at the
+``clk_half`` edge after the one that captures beat 0, and judges the write at
+beat 1, with ``d = (seq - h) mod 4096``:
 
 .. list-table::
    :header-rows: 1
@@ -858,8 +861,10 @@ Register map
      - ro
      - live
      - quarter
-     - bit 0 core domain in reset, bit 1 half domain in reset (both as the
-       top's synchronizers see them), bit 2 delivery backpressured
+     - bit 0 core domain in reset, bit 1 half domain in reset (the top's
+       three-stage synchronizers, on ``clk_core`` for bit 0 and on
+       ``clk_half`` for bit 1, so each bit follows its pin from the 3rd edge
+       of that clock), bit 2 delivery backpressured
        (``dlv_valid`` high and ``dlv_ready`` low in the previous core cycle,
        0 while bit 0 is set)
    * - 0x010
@@ -976,6 +981,11 @@ Reset at the ports
      - no effect
      - no effect
 
+``dlv_valid``, ``ack_valid``, ``hb_valid`` and ``iw_ready`` take the values of
+the ``rst_core_n`` column at core edge 4 after ``rst_core_n`` falls (the top's
+three-stage synchronizer), so a delivery beat or an ack can still pass at
+edge 4.
+
 A write that is open on a link when the half side blocks for a core reset is
 discarded to its end, and its credits are counted for return. After
 ``rst_core_n`` all heads are 0, so writes are in window only from sequence
@@ -984,7 +994,8 @@ number 0 of each flow.
 A reset ends at different edges for each port. The table counts the edges of
 the named clock after the pin rises, from 1, in the layout's view of an aligned
 edge (zero-delay simulation can show a ``clk_half`` step one half cycle
-earlier).
+earlier). For an output, the edge is the one at which its register takes the
+new value, so the sender sees the first credits at ``clk_half`` edge 6.
 
 .. list-table:: Release after a reset
    :header-rows: 1
@@ -1005,6 +1016,9 @@ earlier).
        their credits returned.
    * - ``rst_half_n``: port counters answer AHB accesses with OKAY
      - address phase sampled after ``clk_half`` edge 3
+   * - ``rst_half_n``: link input takes beats
+     - a beat captured at ``clk_half`` edge 4 or later. Earlier beats are
+       ignored and earn no credit.
    * - ``rst_half_n``: first credits on ``lnk*_credit``
      - ``clk_half`` edge 5, if the core side runs
 
@@ -1027,9 +1041,12 @@ happen and the testbench must accept both.
    * - two copies of one write, as word 0 on two ports in one cycle, slot free
      - the claim unit takes them one at a time. The first claims, and the
        second is judged after the claim has entered the tables, so it is a held
-       duplicate. Which port wins is free. The write is delivered once.
+       duplicate. Which port wins is free. The write is delivered once. With
+       more copies in that cycle, each later one is a held duplicate, or late
+       when it is judged after the first has been picked.
    * - a second copy on the same port, right behind the first
-     - held duplicate
+     - held duplicate while the first is claimed or valid, late once the first
+       has been picked
    * - a copy while the first is claimed or valid
      - held duplicate
    * - a copy after its write was picked

@@ -123,9 +123,12 @@ aligned edge.
   core cycles. A phase only gets longer, never shorter.
 
 The ``clk_half`` divider is one bit and always follows. The ``clk_quarter``
-divider holds for at most two edges. Both divided clocks follow the sync phase
-from E\ :sub:`s+2` at the latest, well inside the eight core cycles that the
-requirements allow.
+divider holds for at most two edges, after which a target equal to its count
+keeps it for one edge more. A pulse off the running phase can therefore make
+a ``clk_quarter`` phase up to three core cycles longer than nominal (5 instead
+of 2, a period of 7), and a ``clk_half`` phase one cycle longer. Both divided
+clocks follow the sync phase from E\ :sub:`s+2` at the latest, well inside the
+eight core cycles that the requirements allow.
 
 No functional reset forces a divider or the phase counter, because a reset of
 this block alone must keep the phase of its neighbours.
@@ -372,9 +375,10 @@ The partition runs one write as eight beats on ``clk_half``:
    ``lnk_hdr``, ``lnk_sop``, ``lnk_eop``).
 #. CRC check. CRC-32 over the header word and the eight data beats, one beat
    per cycle. The verdict is ready with the last beat.
-#. Filter. The head copy of the flow is sampled at beat 0 and the verdict is
-   made at beat 1. Duplicates and out-of-window writes never enter the FIFO,
-   and their credits are returned as their words would have formed.
+#. Filter. The head copy of the flow is sampled one half cycle after beat 0
+   is captured, and the verdict is made at beat 1. Duplicates and
+   out-of-window writes never enter the FIFO, and their credits are returned
+   as their words would have formed.
 #. Word assembly. Two beats form one 128-bit word.
 #. Ingress FIFO. 14 entries of 195 bits: the word, sop, eop, the CRC verdict
    (with eop) and the 64-bit header (with sop). Binary pointers with a wrap
@@ -395,19 +399,21 @@ figures" below.
 FIFO depth
 ~~~~~~~~~~
 
-At line rate a link fills one entry every 4 core cycles. The credit loop, from
-the core edge that frees an entry to the edge that writes the next word into
-it, runs through the half-side credit register, the sender's credit register,
-two beats on the link and the word write. That is about 5 half cycles, so about
-3 entries keep the link busy when the top never stalls. The other entries
-absorb waits for the banks in the top.
+At line rate a link fills one entry every 4 core cycles. The credit loop runs
+from the core edge that frees an entry to the edge that writes the next word
+into it. The half side samples the read pointer at the next ``clk_half`` edge,
+adds the entry to the owed count at the edge after, and sends it through the
+credit register at the one after that. The sender registers the credit at the
+next edge, and the word of its next two beats is written three half cycles
+later. That is 13 or 14 core cycles, so 4 entries keep the link busy when the
+top never stalls. The other entries absorb waits for the banks in the top.
 
 The depth was left open between 8 and 14 entries until trial synthesis. At 12
 entries the partition came to 13,516 cells against the estimate of 19,000 (run
 ``port-synth-d12``, *Partition trial synthesis and FIFO depth*). Two more
 entries cost about 1,400 cells, so we set the depth to 14, the value nearest
 the estimate inside the accepted range (14,919 cells in run
-``port-place-d14``). The 11 entries beyond the credit loop cover 44 core cycles
+``port-place-d14``). The 10 entries beyond the credit loop cover 40 core cycles
 of bank waits at line rate.
 
 Top pipeline
