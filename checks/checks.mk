@@ -1,6 +1,6 @@
 .PHONY: checks check-floorplan-port check-floorplan-top check-slvt check-slvt-port check-slvt-top \
         check-control-x check-flat-timing check-clocks check-scan-shift check-scan-shift-port \
-        check-scan-shift-top signoff-checks check-faults check-faults-floorplan
+        check-scan-shift-top signoff-checks check-faults check-faults-floorplan check-faults-supply
 
 CHECKS_OUT := $(BUILD)/checks
 FAULTS_OUT := $(CHECKS_OUT)/faults
@@ -244,6 +244,35 @@ FAULT_SCAN = { $(call routed_setup,rob_port,netlist,slow) CHECK_PORT_NETLIST=$(F
 	CHECK_CHAINS=$(FAULTS_OUT)/scan_enable.chains $(call check_session,checks/scan_chains.tcl) && \
 	$(call scan_shift_sim,-f $(FAULTS_OUT)/scan_enable.f -f $(FAULTS_OUT)/scan_enable.chains); }
 
+# SUPPLY CONNECTIONS
+# The partition's grid stage is run from its real pins database in a patched copy of its scripts, once for
+# each bad input, and must stop with the supply summary line given here.
+SUPPLY_FAULTS_OUT := $(FAULTS_OUT)/supply
+
+# $(1) bad input, $(2) summary line
+define supply_fault
+	@rm -rf $(SUPPLY_FAULTS_OUT)/$(1)
+	@mkdir -p $(SUPPLY_FAULTS_OUT)/$(1)/flow $(SUPPLY_FAULTS_OUT)/$(1)/constraints $(SUPPLY_FAULTS_OUT)/$(1)/build/rob_port
+	@cp -r flow/rob_port $(SUPPLY_FAULTS_OUT)/$(1)/flow/
+	@cp constraints/rob_port.func.sdc $(SUPPLY_FAULTS_OUT)/$(1)/constraints/
+	@ln -s $(abspath $(BUILD)/rob_port/pins.odb) $(SUPPLY_FAULTS_OUT)/$(1)/build/rob_port/pins.odb
+	@patch -s -p1 -d $(SUPPLY_FAULTS_OUT)/$(1) < tests/cases/faults/supply_$(1).patch
+	@if cd $(SUPPLY_FAULTS_OUT)/$(1) && $(call pnr,flow/rob_port/pdn.tcl,pdn.log); then \
+	  echo "check-faults: supply $(1) passed, but should fail"; exit 1; fi
+	@grep -qE '^supply: $(2)' $(SUPPLY_FAULTS_OUT)/$(1)/pdn.log || \
+	  { echo "check-faults: supply $(1) gave no line 'supply: $(2)'"; tail -5 $(SUPPLY_FAULTS_OUT)/$(1)/pdn.log; exit 1; }
+	@echo "check-faults: supply $(1) fails as it should"; grep '^supply:' $(SUPPLY_FAULTS_OUT)/$(1)/pdn.log
+endef
+
+SUPPLY_COUNTS := [0-9]+ instances, [0-9]+ supply pins checked,
+
+check-faults-supply: $(BUILD)/rob_port/pins.def
+	$(call supply_fault,pattern,$(SUPPLY_COUNTS) [1-9][0-9]* unconnected)
+	$(call supply_fault,pin,$(SUPPLY_COUNTS) 1 unconnected)
+	$(call supply_fault,grid,VDD grid is not connected)
+
+CI_TARGETS += check-faults-supply
+
 # The floorplan check's bad inputs run first, and alone as their own target.
 check-faults-floorplan: $(CHECK_PORT_DEF) $(CHECK_PORT_START_DEF) $(CHECK_TOP_DEF) $(CHECK_TOP_START_DEF)
 	@mkdir -p $(FAULTS_OUT)
@@ -260,7 +289,7 @@ check-faults-floorplan: $(CHECK_PORT_DEF) $(CHECK_PORT_START_DEF) $(CHECK_TOP_DE
 	$(call expect_failure,$(FAULT_TOP_OUTLINE),$(FAULTS_OUT)/outline_top.log,top die at 2.4:1,outline)
 	$(call expect_failure,$(FAULT_TOP_SETTINGS),$(FAULTS_OUT)/settings_top.log,top settings,layers)
 
-check-faults: check-faults-floorplan $(CHECK_PORT_NETLIST) checks/control_x.sv $(CHECK_PORT_FINAL) \
+check-faults: check-faults-floorplan check-faults-supply $(CHECK_PORT_NETLIST) checks/control_x.sv $(CHECK_PORT_FINAL) \
         $(CHECK_PORT_SPEF) $(SCAN_OUT)/cells.f
 	@mkdir -p $(FAULTS_OUT)
 	@tests/cases/faults/slvt_inputs.sh $(CHECK_PORT_NETLIST) $(CHECK_PORT_DEF) $(FAULTS_OUT)
