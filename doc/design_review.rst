@@ -65,8 +65,11 @@ First review
        simulation, so the divided clocks never toggle and their domains never
        leave reset.
      - serious
-     - During a full reset the ``div_sync`` pulse loads the divider counts
-       directly. A full reset, with its pulse, is required after scan shift.
+     - During a full reset the ``div_sync`` pulse loads the ``clk_quarter``
+       divider count one core edge after the phase counter takes it, when the
+       hold rule has already aligned any known count. The one-bit
+       ``clk_half`` divider always follows its target. A full reset, with its
+       pulse, is required after scan shift.
      - Divider simulation from time zero with all resets low and no pulse,
        then one pulse, and again after a scan shift of random data. Both
        divided clocks are known and in the sync phase within eight core
@@ -186,12 +189,10 @@ resets. Each held against the plan, and each is fixed in the design.
        wrong edge. Nothing realigns them later.
      - serious
      - No functional reset forces a divider or the phase counter. Only the
-       pulse sets them, directly during a full reset and by holding
-       otherwise. One pulse is required in every full reset, at least 2 core
-       edges after all three resets are low and at least 8 core cycles before
-       the first is released. A direct load can cut one ``clk_quarter`` phase
-       inside a full reset, which the specification states as a known
-       limitation.
+       pulse sets them, by holding, and in a full reset also by a load one
+       core edge later that finds the count aligned. One pulse is required in
+       every full reset, at least 2 core edges after all three resets are low
+       and at least 8 core cycles before the first is released.
      - Divider simulation (pulses at each of the four phase offsets, each
        reset alone and two together with the counts running, a full reset with
        a pulse from a wrong phase). ``resets_all`` run, each full reset with a

@@ -27,10 +27,10 @@ samples the pulse and on every fourth core edge after it). It is timed as a
   phase realigns the dividers by stretching their phases, and the block's slow
   interfaces are then out of step with the neighbours until the next pulse.
 
-Inside a full reset the pulse loads the dividers directly. If their count was
-out of phase, as after a scan shift, one ``clk_quarter`` phase can be cut to a
-single core cycle. All functional registers are held in reset at that time, and
-the direct load is the only way out of an unknown count.
+Inside a full reset the pulse also loads the ``clk_quarter`` divider, one core
+edge after the phase counter takes it. By then the divider has already taken
+the sync phase by holding, so the load cuts no phase. It only ends an unknown
+count in a four-state simulation.
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation.
 

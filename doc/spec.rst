@@ -137,10 +137,20 @@ Divider load in a full reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A full reset is the one exception. The clock unit passes the AND of the three
-reset pins through a 2-flop synchronizer on ``clk_core``, and a pulse captured
-while that output is set loads both divider counts directly at
-E\ :sub:`s+1`. This is the only way out of an unknown count, as at power-up in
-a four-state simulation or after a scan shift has loaded arbitrary values.
+reset pins through a 2-flop synchronizer on ``clk_core``. A pulse captured
+while that output is set loads the ``clk_quarter`` divider count at
+E\ :sub:`s+2`, one edge after the phase counter takes the pulse, unless a
+newer pulse is captured by then. This is the only way out of an unknown count,
+as at power-up in a four-state simulation. The ``clk_half`` divider needs no
+load, because it always follows its target and is known from E\ :sub:`s+1`.
+
+The load comes late enough to cut no phase. From any count, the hold rule has
+brought the ``clk_quarter`` divider into the sync phase by E\ :sub:`s+2`, so
+in silicon the load takes the value that the divider takes anyway. A scan
+shift can leave the count out of phase, and a full reset whose pulse sets a new
+phase finds it so, but neither gives a short phase. Only the phase that is
+running when the clock unit starts from an arbitrary state (at the end of scan
+shift) has no defined length.
 
 A pulse therefore loads only when it is sampled at least 2 core edges after all
 three pins are low. A pulse sampled up to the edge that first sees a pin
@@ -148,16 +158,6 @@ released can still load, because the synchronizer lags the pins by two edges.
 The chip must send one pulse in every full reset, sampled at least 2 core edges
 after all three pins are low and at least 8 core cycles before the first pin is
 released.
-
-This has one known limitation. A direct load can cut one ``clk_quarter`` phase
-to a single core cycle when the count was known but out of phase, as after a
-scan shift or in a full reset whose pulse sets a new phase. ``clk_half`` cannot
-get a short phase, because each of its phases is one core cycle. The short
-phase can only occur inside a full reset, while every functional register is
-held in reset. We accept it because a load that may cut a phase is the only way
-to leave an unknown count. The divider simulation therefore holds a phase that
-overlaps a full reset to one core period, and every other phase to its nominal
-length.
 
 Divider simulation
 ~~~~~~~~~~~~~~~~~~
@@ -169,14 +169,12 @@ partitions as empty modules. In the netlist it reads ``clk_half`` at the eight
 partition pins and at the root of the top's own branch, and ``clk_quarter`` at
 the root of its branch. It checks that both divided clocks are in the sync
 phase of the latest pulse from the 8th core cycle after each pulse and after
-each full-reset end, that no phase is shorter than one core period, and that
-no phase outside a full reset is shorter than its nominal length. Pulses come
-at each offset from the running phase, while the block runs, inside each
-single reset and inside full resets, and a full reset with its pulse follows
-each of the 32 start states of the phase counter and both divider counts. Run
-``divider-sim-1`` passed on the RTL and on the netlist of run ``top-route-6``,
-with the phase taken 2 core cycles after a pulse at the latest (*Divider
-simulation on the RTL and the routed top*).
+each full-reset end, and that no phase, in a full reset or outside it, is
+shorter than its nominal length. Pulses come at each offset from the running
+phase, while the block runs, inside each single reset and inside full resets.
+A full reset with its pulse follows each of the 32 start states of the phase
+counter and both divider counts, with the pulse sampled at the 3rd to 6th core
+edge after the pins fall, so 128 cases in all.
 
 Phase enables
 ~~~~~~~~~~~~~
@@ -1259,8 +1257,7 @@ Each target above is measured as follows:
      - sustained run of the top testbench, which also gives the power activity
    * - divider phase within eight core cycles of a reset or a pulse, with no
        short phase
-     - four-state divider simulation, with the exception given in "Divider
-       load in a full reset"
+     - four-state divider simulation
 
 The utilization and channel targets are held by the floorplan check in CI, and
 the SLVT share by our own SLVT check and the IR drop by sign-off. Every figure is planned until a run

@@ -19,6 +19,7 @@ module rob_clock_unit (
   logic [1:0] phase_next;
   logic       full_reset_raw;
   logic       full_reset;
+  logic       load_pending;
   logic       divider_load;
   logic       half_div;
   logic       quarter_div;
@@ -57,9 +58,16 @@ module rob_clock_unit (
     .q   (full_reset)
   );
 
-  // Only a pulse inside a full reset may load the dividers and cut a phase.
-  // It is the one way out of an unknown count at power-up or after scan shift.
-  assign divider_load = full_reset & sync_capture;
+  // LOAD IN A FULL RESET
+  // A pulse captured in a full reset loads the clk_quarter divider one edge
+  // after the phase counter takes it, unless a newer pulse has come. By then
+  // the hold rule has brought any known count into phase, so the load cuts no
+  // phase in silicon and serves only to end an unknown count in simulation.
+  always_ff @(posedge core_clk) begin
+    load_pending <= full_reset & sync_capture;
+  end
+
+  assign divider_load = load_pending & ~sync_capture;
 
   // DIVIDERS
   // These registers sit on an early branch of clk_core and drive only the muxes.

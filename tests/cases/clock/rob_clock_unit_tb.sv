@@ -4,13 +4,18 @@
 
 module rob_clock_unit_tb;
 
-  localparam int CORE_PERIOD    = 1000;
-  localparam int DRIVE_DELAY    = 100;
-  localparam int ALIGN_LIMIT    = 8;    // core cycles after a pulse or the end of a full reset
-  localparam int RESET_SYNC_LAG = 2;    // core edges from the reset pins to the full-reset flag
-  localparam int SHOWN_ERRORS   = 8;
-  localparam int HALF           = 0;
-  localparam int QUARTER        = 1;
+  localparam int CORE_PERIOD     = 1000;
+  localparam int DRIVE_DELAY     = 100;
+  localparam int ALIGN_LIMIT     = 8;    // core cycles after a pulse or the end of a full reset
+  localparam int RESET_SYNC_LAG  = 2;    // core edges from the reset pins to the full-reset flag
+  localparam int FULL_RESET_HOLD = 14;   // core cycles from the pulse edge to the first release
+  localparam int START_STATES    = 32;   // phase counter, clk_half count and clk_quarter count
+  localparam int FIRST_PULSE     = 3;    // core edges from the fall of the pins to the pulse edge
+  localparam int LAST_PULSE      = 6;
+  localparam int SWEEP_CASES     = (LAST_PULSE - FIRST_PULSE + 1) * START_STATES;
+  localparam int SHOWN_ERRORS    = 8;
+  localparam int HALF            = 0;
+  localparam int QUARTER         = 1;
 
   // DUT
   logic clk_core      = 1'b0;
@@ -146,35 +151,30 @@ module rob_clock_unit_tb;
   endfunction
 
   // PHASE LENGTHS
-  // Every high or low phase must last at least one core period. Outside a full reset and a start-state load
-  // it must also last its nominal length, because a divider realigns only by holding. The full-reset window
-  // runs on for the synchronizer's lag after the first pin is released, since a load can still occur then.
+  // Every high and low phase lasts at least its nominal length, in a full reset or outside it. The phase that
+  // runs when the simulation starts from X, or from a deposited start state, is not a full phase, so judging
+  // starts at the first edge between known levels after it.
   localparam int MAX_TAPS = HALF_TAPS;
-
-  logic [RESET_SYNC_LAG:0] full_reset_seen = '1;
-  logic                    full_window;
-  logic                    loading = 1'b0;
-  realtime                 window_end = 0;
-
-  always @(posedge clk_core) begin
-    full_reset_seen <= {full_reset_seen[RESET_SYNC_LAG-1:0], !rst_core_n && !rst_half_n && !rst_quarter_n};
-  end
-
-  assign full_window = (!rst_core_n && !rst_half_n && !rst_quarter_n) || |full_reset_seen || loading;
-
-  always @(negedge full_window) begin
-    window_end = $realtime;
-  end
 
   logic    phase_level [2][MAX_TAPS];
   realtime phase_start [2][MAX_TAPS];
   bit      phase_judged [2][MAX_TAPS];
   int      phases_seen [2];
   realtime shortest [2];
+  bit      depositing = 1'b0;
+
+  // SWEEP RESULTS
+  int      sweep_case  = -1;
+  string   case_text   = "";
+  int      sweep_cases = 0;
+  bit      case_short [2];
+  int      cases_short [2];
+  realtime sweep_shortest [2];
 
   initial begin
     for (int clock = 0; clock < 2; clock++) begin
-      shortest[clock] = 1.0e9;
+      shortest[clock]       = 1.0e9;
+      sweep_shortest[clock] = 1.0e9;
       for (int tap = 0; tap < MAX_TAPS; tap++) begin
         phase_level[clock][tap]  = 1'bx;
         phase_judged[clock][tap] = 1'b0;
@@ -201,16 +201,19 @@ module rob_clock_unit_tb;
       if (length < shortest[clock]) begin
         shortest[clock] = length;
       end
-      if (length < CORE_PERIOD) begin
-        fail($sformatf("phase: %s tap %0d %s phase of %0.0f ps, shorter than a core period", name, tap,
-                       previous ? "high" : "low", length));
-      end else if (length < nominal * CORE_PERIOD && !full_window && window_end <= phase_start[clock][tap]) begin
-        fail($sformatf("phase: %s tap %0d %s phase of %0.0f ps outside a full reset, nominal %0d ps", name, tap,
-                       previous ? "high" : "low", length, nominal * CORE_PERIOD));
+      if (sweep_case >= 0 && length < sweep_shortest[clock]) begin
+        sweep_shortest[clock] = length;
+      end
+      if (length < nominal * CORE_PERIOD) begin
+        fail($sformatf("phase: %s tap %0d %s phase of %0.0f ps, nominal %0d ps%s", name, tap,
+                       previous ? "high" : "low", length, nominal * CORE_PERIOD, case_text));
+        if (sweep_case >= 0) begin
+          case_short[clock] = 1'b1;
+        end
       end
     end
 
-    phase_judged[clock][tap] = !$isunknown(previous) && !$isunknown(level);
+    phase_judged[clock][tap] = !$isunknown(previous) && !$isunknown(level) && !depositing;
     phase_level[clock][tap]  = level;
     phase_start[clock][tap]  = $realtime;
   endfunction
@@ -312,8 +315,8 @@ module rob_clock_unit_tb;
   endtask
 
   // START STATES
-  // A load stands for the arbitrary contents that power-up or a scan shift leaves in the phase counter and the
-  // divider counts. The counts take it at the next core edge, and the sync phase is unknown until a pulse.
+  // A deposit stands for the arbitrary contents that power-up or a scan shift leaves in the phase counter and
+  // the divider counts. They hold it from the next core edge, and the sync phase is unknown until a pulse.
   logic [1:0] load_phase;
   logic       load_half;
   logic [1:0] load_quarter;
@@ -322,8 +325,13 @@ module rob_clock_unit_tb;
     load_phase   = phase;
     load_half    = half;
     load_quarter = quarter;
-    loading      = 1'b1;
+    depositing   = 1'b1;
     synced       = 1'b0;
+    for (int clock = 0; clock < 2; clock++) begin
+      for (int tap = 0; tap < MAX_TAPS; tap++) begin
+        phase_judged[clock][tap] = 1'b0;
+      end
+    end
 `ifdef DIVIDER_NETLIST
     force dut.\u_clock.phase[0]$_DFF_P_ .D = load_phase[0];
     force dut.\u_clock.phase[1]$_DFF_P_ .D = load_phase[1];
@@ -347,9 +355,27 @@ module rob_clock_unit_tb;
     release dut.u_div_half.count;
     release dut.u_div_quarter.count;
 `endif
+    depositing = 1'b0;
     start_states++;
-    cycles(1);
-    loading = 1'b0;
+  endtask
+
+  task automatic open_case(input int pulse_edge);
+    sweep_case          = sweep_cases;
+    case_short[HALF]    = 1'b0;
+    case_short[QUARTER] = 1'b0;
+    case_text = $sformatf(" (start state phase %0d, clk_quarter count %0d, clk_half count %0d, pulse at edge %0d)",
+                          load_phase, load_quarter, load_half, pulse_edge);
+  endtask
+
+  task automatic close_case();
+    for (int clock = 0; clock < 2; clock++) begin
+      if (case_short[clock]) begin
+        cases_short[clock]++;
+      end
+    end
+    sweep_cases++;
+    sweep_case = -1;
+    case_text  = "";
   endtask
 
   // SEQUENCE
@@ -412,14 +438,19 @@ module rob_clock_unit_tb;
     end
 
     // Full resets from every start state of the phase counter and both dividers
-    for (int state = 0; state < 32; state++) begin
-      start_full_reset();
-      load_state(2'(state), state[2], 2'(state >> 3));
-      cycles(state % 3);
-      pulse();
-      cycles(ALIGN_LIMIT);
-      end_full_reset(state / 4);
-      cycles(ALIGN_LIMIT + 4);
+    // The pins fall just after the deposit.
+    for (int pulse_edge = FIRST_PULSE; pulse_edge <= LAST_PULSE; pulse_edge++) begin
+      for (int state = 0; state < START_STATES; state++) begin
+        load_state(2'(state), state[2], 2'(state >> 3));
+        open_case(pulse_edge);
+        start_full_reset();
+        cycles(pulse_edge - 1);
+        pulse();
+        cycles(FULL_RESET_HOLD);
+        end_full_reset(state + pulse_edge);
+        cycles(ALIGN_LIMIT + 4);
+        close_case();
+      end
     end
 
     close_event();
@@ -429,6 +460,12 @@ module rob_clock_unit_tb;
       if (phases_seen[clock] == 0) begin
         fail($sformatf("phase: no whole %s phase was seen", clock == HALF ? "clk_half" : "clk_quarter"));
       end
+      if (sweep_shortest[clock] > CORE_PERIOD * 1000) begin
+        fail($sformatf("sweep: no whole %s phase was seen", clock == HALF ? "clk_half" : "clk_quarter"));
+      end
+    end
+    if (sweep_cases != SWEEP_CASES) begin
+      fail($sformatf("sweep: %0d of %0d start-state cases ran", sweep_cases, SWEEP_CASES));
     end
     if (checked == 0) begin
       fail("align: the sync phase was never checked");
@@ -444,6 +481,9 @@ module rob_clock_unit_tb;
              worst_pulse, worst_release, ALIGN_LIMIT);
     $display("shortest phase %0.0f ps on clk_half (%0d taps, %0d phases), %0.0f ps on clk_quarter (%0d taps, %0d phases)",
              shortest[HALF], HALF_TAPS, phases_seen[HALF], shortest[QUARTER], QUARTER_TAPS, phases_seen[QUARTER]);
+    $display("sweep of %0d full resets from %0d start states with the pulse at core edge %0d to %0d: %0d with a short clk_half phase, %0d with a short clk_quarter phase, shortest %0.0f ps on clk_half and %0.0f ps on clk_quarter",
+             sweep_cases, START_STATES, FIRST_PULSE, LAST_PULSE, cases_short[HALF], cases_short[QUARTER],
+             sweep_shortest[HALF], sweep_shortest[QUARTER]);
     if (errors == 0) begin
       $display("DIVIDER SIM PASS");
     end else begin
