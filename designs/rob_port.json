@@ -65,7 +65,8 @@
       "+test=resets_alone +seed=4",
       "+test=resets_all +seed=5",
       "+test=div_sync +seed=6",
-      "+test=saturation +seed=7"
+      "+test=saturation +seed=7",
+      "+test=link_faults +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -498,18 +498,26 @@ Word ``k`` (0 to 3) is ``{data beat 2k+1, data beat 2k}``, with beat 2k in bits
 63:0. One credit is one FIFO entry, which holds one word. The sender spends a
 credit before beats 0, 2, 4 and 6 of each write, so a write costs four.
 
-Every beat that starts a word (beats 0, 2, 4 and 6) was sent on a credit, and
-that credit comes back exactly once:
+The partition counts credits by the beat positions at which a sender that
+keeps these rules spends them, and not by the framing bits as they arrive, so
+that a sop or eop flipped on the link moves no credit. It takes the beats in
+frames of eight. A frame starts with a beat that arrives while no frame is
+open, or with a sop that starts a new write inside an open frame (see
+"Protocol errors"), and it ends with its beat 7. Frame beats 0, 2, 4 and 6 each start a word slot, and
+each slot was sent on a credit. That credit comes back exactly once:
 
 * when the core side reads the word's entry, or
-* in the cycle in which the word is given up, because the filter dropped its
-  write, a protocol error cut the write, the word found the FIFO full, or the
-  half side discarded it during a core reset.
+* with the slot's second beat, when the word is given up there, because the
+  filter dropped its write, its write was cut, the word found the FIFO full,
+  or the half side discarded it during a core reset, or
+* with the beat that starts a new frame, if the slot has no second beat.
 
-A beat outside any write returns nothing. ``credit`` is a registered count of
-0 to 3. Credits that are owed but not yet sent wait in a counter, and nothing
-is sent unless both sides of the partition run. A returned credit can be used
-from the next cycle on.
+So a write with one flipped sop or eop returns the four credits that were
+spent on it, once that write and the next have arrived.
+
+``credit`` is a registered count of 0 to 3. Credits that are owed but not yet
+sent wait in a counter, and nothing is sent unless both sides of the partition
+run. A returned credit can be used from the next cycle on.
 
 The FIFO holds 14 entries. The sender's credit count is reset with
 ``rst_half_n``, to 0. Once both sides of the partition are out of reset, the
@@ -522,9 +530,11 @@ A sender that overran its credits gets back exactly what it spent.
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-A write is open from its sop beat until its beat 7 or until it is cut. Each
-beat that shows one of the errors below is counted once in the protocol-error
-counter.
+A write is open from its sop beat until its beat 7 or until it is cut. A cut
+write keeps its frame up to beat 7: its later words are dropped, and their
+credits come back as in "Words and credits". Each beat that shows one of the
+errors below is counted once in the protocol-error counter. The beats of a
+frame after its write was cut are not errors in themselves.
 
 .. list-table::
    :header-rows: 1
@@ -532,30 +542,33 @@ counter.
 
    * - Error
      - Outcome
-   * - sop while a write is open
-     - the open write is cut, the new write starts normally
-   * - sop with eop
-     - the open write, if any, is cut. No write is opened, and the credit of
-       the beat is returned.
-   * - eop on beats 1 to 6
+   * - sop on beat 2, 4 or 6 of an open write
+     - the open write is cut, and a new frame and write start with this beat
+   * - sop on beat 1, 3, 5 or 7 of an open write
+     - the write is cut and that beat is discarded. No write starts, and the
+       frame goes on.
+   * - eop on beats 1 to 6 of an open write
+     - the write is cut and that beat is discarded. The frame goes on to its
+       beat 7.
+   * - beat 7 of an open write without eop
      - the write is cut and that beat is discarded
-   * - beat 7 without eop
-     - the write is cut and that beat is discarded
-   * - beat with no open write and no sop
-     - the beat is discarded and no credit is returned for it
+   * - sop with eop on a beat that starts a frame
+     - the frame starts as a cut write, so none of its words is kept
+   * - no sop on a beat that starts a frame
+     - the frame starts as a cut write, so none of its words is kept
    * - a word of an in-window write that finds the FIFO full (sent without a
        credit)
-     - the word is dropped and its credit is returned. The write stays framed,
-       its later words are dropped with their credits, and it is closed as a
-       cut write.
+     - the word is dropped and its credit is returned. The write is cut, and
+       its later words are dropped with their credits.
 
-Each credit of a cut write comes back, whether its words had entered the FIFO
-or not. After a framing error the write is closed, so further beats of it count
-as beats with no open write. A cut write whose sop word entered the FIFO is
-closed on the ingress word interface by an abort, so the top frees its slot if
-it claimed one. A cut write whose sop word did not enter the FIFO leaves no
-trace beyond its credits. An abort uses no FIFO entry and returns no credit. A
-cut write is counted only as a protocol error.
+A sop inside the frame of a cut write starts a new frame and write, so the
+partition takes up the sender's framing again at the next write. A cut write
+whose sop word entered the FIFO is closed on the ingress word interface by an
+abort, so the top frees its slot if it claimed one. A cut write whose sop word
+did not enter the FIFO leaves no trace beyond its credits. An abort uses no
+FIFO entry and returns no credit. A cut write is counted as a protocol error,
+and also as duplicate or out of window when the filter judged it before the
+cut.
 
 Port counters
 ~~~~~~~~~~~~~

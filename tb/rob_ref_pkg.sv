@@ -398,4 +398,65 @@ package rob_ref_pkg;
     endfunction
   endclass
 
+  // LINK FRAMES
+
+  // The partition's framing of the beats as they arrive. Every frame beat 0, 2, 4 and 6 opens a word slot whose
+  // credit comes back once. Errors are the framing errors only, so a word that meets a full FIFO is not counted.
+  class rob_frame_model;
+    int position [PORTS];       // frame beat of the next beat, -1 while no frame is open
+    bit write_open [PORTS];
+    int slots [PORTS];
+    int errors [PORTS];
+
+    function new();
+      for (int p = 0; p < PORTS; p++) begin
+        reset(p);
+        slots[p] = 0;
+        errors[p] = 0;
+      end
+    endfunction
+
+    function void reset(int port);
+      position[port] = -1;
+      write_open[port] = 0;
+    endfunction
+
+    // Returns 1 when the beat is counted as a protocol error.
+    function bit beat(int port, bit sop, bit eop);
+      int at;
+      bit error;
+      at = position[port];
+      error = 0;
+
+      // a sop on an even beat of an open write, or anywhere in the frame of a cut write, starts a new frame
+      if (at >= 0 && sop && !(write_open[port] && at % 2 == 1)) begin
+        error = write_open[port];
+        at = -1;
+      end
+
+      if (at < 0) begin
+        at = 0;
+        write_open[port] = sop && !eop;
+        if (!sop || eop)
+          error = 1;
+      end
+      else if (write_open[port] && (sop || (eop && at < BEATS - 1) || (!eop && at == BEATS - 1))) begin
+        error = 1;
+        write_open[port] = 0;
+      end
+
+      if (at % 2 == 0)
+        slots[port]++;
+      if (at == BEATS - 1) begin
+        position[port] = -1;
+        write_open[port] = 0;
+      end
+      else begin
+        position[port] = at + 1;
+      end
+      errors[port] += error;
+      return error;
+    endfunction
+  endclass
+
 endpackage

@@ -256,6 +256,7 @@ module rob_top_tb;
 
   rob_ref_model model;
   rob_credit_model credits;
+  rob_frame_model frames;
 
   // RUN SETTINGS
 
@@ -304,7 +305,9 @@ module rob_top_tb;
     SHAPE_NO_SOP,
     SHAPE_NO_CREDIT,
     SHAPE_NO_CREDIT_TAIL,       // words 0 and 1 on credits, words 2 and 3 without
-    SHAPE_SOP_ONLY              // beats 0 and 1, then the next sop cuts it
+    SHAPE_SOP_ONLY,             // beats 0 and 1, then the next sop cuts it
+    SHAPE_SOP_FLIP,             // a whole write whose sop bit the link inverts on one beat
+    SHAPE_EOP_FLIP              // a whole write whose eop bit the link inverts on one beat
   } shape_e;
 
   typedef struct {
@@ -316,6 +319,7 @@ module rob_top_tb;
     int after_ticket;         // starts once that copy has ended, -1 for none
     int offset;               // core cycles from that end to beat 0
     int ticket;
+    int flip_beat;            // beat of a flip shape
   } copy_t;
 
   copy_t directed [PORTS][$];
@@ -342,6 +346,7 @@ module rob_top_tb;
   bit overrun_watch [PORTS];
   int credit_in_edge [PORTS];   // last edge at which the port returned credits
   int credit_out_edge [PORTS];  // last edge at which a beat went out on a credit
+  int credit_waits [PORTS];     // half cycles in which a beat waited for a credit
 
   logic [71:0] egr_history [PORTS][2];
   int egr_steps [PORTS];
@@ -415,6 +420,7 @@ module rob_top_tb;
     c.after_ticket = -1;
     c.offset = 0;
     c.ticket = 0;
+    c.flip_beat = 0;
     if (flows_frozen)
       return 0;
     if (retry_timeout > 0) begin
@@ -572,6 +578,14 @@ module rob_top_tb;
     return shape == SHAPE_NO_CREDIT || (shape == SHAPE_NO_CREDIT_TAIL && beat >= 4);
   endfunction
 
+  // The partition frames beats that arrive with no frame open from the first of them, so a copy without beat 0
+  // opens its word slots on beats 1, 3, 5 and 7. The sender pays for those, as every slot returns one credit.
+  function automatic bit opens_slot(shape_e shape, int beat);
+    if (shape == SHAPE_NO_SOP)
+      return beat % 2 == 1;
+    return beat % 2 == 0;
+  endfunction
+
   function automatic int first_free_beat(shape_e shape);
     case (shape)
       SHAPE_NO_CREDIT: return 0;
@@ -627,6 +641,8 @@ module rob_top_tb;
     int b;
     int last;
     shape_e shape;
+    logic sop;
+    logic eop;
     at_edge = cycle + 1;
 
     // credits
@@ -634,6 +650,7 @@ module rob_top_tb;
       if (cycle - half_fell >= 2 * HALF_ENTRY_CYCLES && lnk_credit[p] != 2'd0)
         fail($sformatf("port %0d returned %0d credits while rst_half_n is asserted", p, lnk_credit[p]));
       credits.link_reset(p);
+      frames.reset(p);
       link_busy[p] = 0;
       if (p == probe_port && probe_beat < BEATS)
         probe_step(p);
@@ -660,9 +677,10 @@ module rob_top_tb;
     last = copy_last_beat(shape);
     if (overrun_watch[p] && first_free_beat(shape) >= 0 && (b == first_free_beat(shape) || b == first_free_beat(shape) + 1))
       overrun_premise(p, b, at_edge);
-    if (b % 2 == 0 && shape != SHAPE_NO_SOP) begin
+    if (opens_slot(shape, b)) begin
       if (!without_credit(shape, b)) begin
         if (credits.available[p] <= 0) begin
+          credit_waits[p]++;
           link_idle(p);
           return;
         end
@@ -670,8 +688,24 @@ module rob_top_tb;
       end
       credits.take(p);
     end
+
+    // framing bits, with the flip of a flip shape made on the wire
+    sop = (b == 0);
+    case (shape)
+      SHAPE_NO_EOP: eop = 1'b0;
+      SHAPE_LATE_EOP: eop = 1'b0;
+      SHAPE_SOP_ONLY: eop = 1'b0;
+      default: eop = (b == last);
+    endcase
+    if (shape == SHAPE_SOP_FLIP && b == link_copy[p].flip_beat)
+      sop = ~sop;
+    if (shape == SHAPE_EOP_FLIP && b == link_copy[p].flip_beat)
+      eop = ~eop;
+    void'(frames.beat(p, sop, eop));
+
     lnk_valid[p] <= 1'b1;
-    lnk_sop[p] <= (b == 0);
+    lnk_sop[p] <= sop;
+    lnk_eop[p] <= eop;
     lnk_data[p] <= link_words[p][b];
     if (b == 0)
       lnk_hdr[p] <= link_header[p];
@@ -679,12 +713,6 @@ module rob_top_tb;
       lnk_hdr[p] <= {32'h0, link_crc[p]};
     else
       lnk_hdr[p] <= 64'h0;
-    case (shape)
-      SHAPE_NO_EOP: lnk_eop[p] <= 1'b0;
-      SHAPE_LATE_EOP: lnk_eop[p] <= 1'b0;
-      SHAPE_SOP_ONLY: lnk_eop[p] <= 1'b0;
-      default: lnk_eop[p] <= (b == last);
-    endcase
     if (b == 0 || (shape == SHAPE_NO_SOP && b == 1))
       link_first[p] = at_edge;
     if (b == last)
@@ -1031,6 +1059,7 @@ module rob_top_tb;
     c.after_ticket = -1;
     c.offset = 0;
     c.ticket = ticket_count++;
+    c.flip_beat = 0;
     return c;
   endfunction
 
@@ -1405,6 +1434,7 @@ module rob_top_tb;
   // Port and top counters read together, so that a phase can check what it added.
   int counter_snapshot [PORTS][5];
   int top_snapshot [4];
+  int frame_snapshot [PORTS];   // framing errors of the reference model at the snapshot
 
   task automatic read_counters(output int port_values [PORTS][5], output int top_values [4]);
     logic [31:0] value;
@@ -1421,6 +1451,22 @@ module rob_top_tb;
 
   task automatic take_snapshot();
     read_counters(counter_snapshot, top_snapshot);
+    for (int p = 0; p < PORTS; p++)
+      frame_snapshot[p] = frames.errors[p];
+  endtask
+
+  // One port's counters and the top counters, for a phase that moves only that port.
+  task automatic take_port_snapshot(int port);
+    logic [31:0] value;
+    for (int e = 0; e < 5; e++) begin
+      reg_read(reg_port(port, e), value);
+      counter_snapshot[port][e] = int'(value[15:0]);
+    end
+    for (int t = 0; t < 4; t++) begin
+      reg_read(REG_DELIVERED + 4 * t, value);
+      top_snapshot[t] = int'(value[15:0]);
+    end
+    frame_snapshot[port] = frames.errors[port];
   endtask
 
   task automatic check_delta(string what, int port, int event_code, int low, int high);
@@ -1430,6 +1476,22 @@ module rob_top_tb;
     delta = int'(value[15:0]) - counter_snapshot[port][event_code];
     if (delta < low || delta > high)
       fail($sformatf("%s: port %0d counter %0d went up by %0d, expected %0d to %0d", what, port, event_code, delta, low, high));
+  endtask
+
+  // The protocol-error counter against the framing errors of the beats sent since the snapshot, plus the words
+  // that may have met a full FIFO.
+  task automatic check_framing(string what, int port, int full_low = 0, int full_high = 0);
+    int framed;
+    framed = frames.errors[port] - frame_snapshot[port];
+    check_delta(what, port, EVENT_PROTOCOL, framed + full_low, framed + full_high);
+  endtask
+
+  task automatic check_top_delta(string what, int index, int expected);
+    logic [31:0] value;
+    reg_read(REG_DELIVERED + 4 * index, value);
+    if (int'(value[15:0]) - top_snapshot[index] != expected)
+      fail($sformatf("%s: top counter %0d went up by %0d, expected %0d", what, index, int'(value[15:0]) - top_snapshot[index],
+                     expected));
   endtask
 
   // Registers at rest agree with the model: heads, empty slots and, where no reset or clear came between, DELIVERED.
@@ -1627,7 +1689,9 @@ module rob_top_tb;
     end
     extend_flows(20);
     drain("protocol errors", 6000);
-    check_delta("protocol errors", 5, EVENT_PROTOCOL, 4, 10);
+    check_delta("protocol errors", 5, EVENT_PROTOCOL, 4, 4);
+    check_framing("protocol errors", 5);
+    check_framing("write without credit", 6, 0, 1);
     check_rest_registers(1);
   endtask
 
@@ -1748,7 +1812,7 @@ module rob_top_tb;
     wait_cycles(60);
     check_delta("out of window", 6, EVENT_OUT_OF_WINDOW, 1, 1);
     check_delta("duplicate", 7, EVENT_DUPLICATE, 1, 1);
-    check_delta("beats without sop", 1, EVENT_PROTOCOL, 1, 7);
+    check_delta("beats without sop", 1, EVENT_PROTOCOL, 1, 1);
     for (int p = 0; p < PORTS; p++) begin
       check_delta("accepted", p, EVENT_ACCEPTED, (p < 5) ? 1 : 0, (p < 5) ? 1 : 0);
       if (p != 3)
@@ -2068,7 +2132,6 @@ module rob_top_tb;
   task automatic overrun_trial(string what, shape_e shape, int good_flow, int over_flow, int fillers);
     copy_t good;
     copy_t over;
-    int words_free;
     int limit;
     logic [31:0] value;
     take_snapshot();
@@ -2100,9 +2163,8 @@ module rob_top_tb;
     if (model.flows[over_flow].next_delivery != 0)
       fail($sformatf("%s: the write sent past the credits was delivered", what));
 
-    // each filler is cut once by the next sop, and the overrun counts at least its first dropped word
-    words_free = (shape == SHAPE_NO_CREDIT) ? 4 : 2;
-    check_delta(what, 0, EVENT_PROTOCOL, fillers + 1, fillers + words_free);
+    // each filler is cut once by the next sop, and the overrun write once, by the first word that found the FIFO full
+    check_delta(what, 0, EVENT_PROTOCOL, fillers + 1, fillers + 1);
     check_delta(what, 0, EVENT_ACCEPTED, 1, 1);
     check_delta(what, 0, EVENT_CRC, 0, 0);
     check_delta(what, 0, EVENT_DUPLICATE, 0, 0);
@@ -2188,6 +2250,234 @@ module rob_top_tb;
     check_rest_registers(1);
   endtask
 
+  // LINK FAULTS
+
+  localparam int FAULT_RUN = 24;          // faults in a row on one port, more than the FIFO depth
+  localparam int LINE_RATE_WRITES = 24;
+
+  typedef struct {
+    shape_e shape;
+    int beat;
+  } fault_t;
+
+  int fault_flow;               // last flow used by a fault, never flow 0
+
+  // Flow 0 stays at head 0 and is never sent, because a sop flipped on beat 2, 4 or 6 starts a write from the
+  // zero header lane, which reads as flow 0, seq 0.
+  function automatic int next_fault_flow();
+    fault_flow = fault_flow % (FLOWS - 1) + 1;
+    return fault_flow;
+  endfunction
+
+  function automatic string fault_name(fault_t fault);
+    if (fault.shape == SHAPE_SOP_FLIP)
+      return $sformatf("sop %s on beat %0d", fault.beat == 0 ? "cleared" : "set", fault.beat);
+    return $sformatf("eop %s on beat %0d", fault.beat == BEATS - 1 ? "cleared" : "set", fault.beat);
+  endfunction
+
+  // A sop on beat 2, 4 or 6 cuts the write and starts one of flow 0, which the sender's eop then cuts as well.
+  function automatic int fault_errors(fault_t fault);
+    return (fault.shape == SHAPE_SOP_FLIP && fault.beat > 0 && fault.beat % 2 == 0) ? 2 : 1;
+  endfunction
+
+  // The cut write claimed its slot if its word 0 was stored, and the write of flow 0 started on beat 2 or 4 stores
+  // its word 0 too. Each is freed by its abort.
+  function automatic int fault_freed(fault_t fault);
+    int freed;
+    freed = (fault.beat >= 2) ? 1 : 0;
+    if (fault.shape == SHAPE_SOP_FLIP && (fault.beat == 2 || fault.beat == 4))
+      freed++;
+    return freed;
+  endfunction
+
+  // The sender's credits come back to exactly the depth once the port is at rest.
+  task automatic settle_credits(string what, int port);
+    int limit;
+    limit = cycle + 400;
+    while (link_busy[port] || directed[port].size() > 0 || credits.available[port] != FIFO_DEPTH) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: port %0d holds %0d credits at rest, expected %0d", what, port, credits.available[port],
+                       FIFO_DEPTH));
+        return;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+    if (credits.available[port] != FIFO_DEPTH)
+      fail($sformatf("%s: port %0d holds %0d credits at rest, expected %0d", what, port, credits.available[port],
+                     FIFO_DEPTH));
+  endtask
+
+  // One flipped write, followed at once by the next write of its flow. The cut write is neither delivered nor
+  // left in its slot, the next write waits valid behind it, and both go out once the cut write is sent again.
+  task automatic fault_case(int port, fault_t fault);
+    copy_t cut;
+    copy_t next;
+    string what;
+    int f;
+    int s;
+    what = fault_name(fault);
+    f = next_fault_flow();
+    s = claim_write(f);
+    void'(claim_write(f));
+    take_port_snapshot(port);
+
+    cut = make_copy(f, s, fault.shape, 1);
+    cut.flip_beat = fault.beat;
+    next = make_copy(f, s + 1, SHAPE_NORMAL, 1);
+    directed[port].push_back(cut);
+    directed[port].push_back(next);
+    wait_ticket(next.ticket);
+    wait_cycles(60);
+
+    if (model.flows[f].next_delivery != s)
+      fail($sformatf("%s: flow %0d seq %0d was delivered from the cut write", what, f, s));
+    reg_expect(reg_slots(f), 32'h1 << ((s + 1) % WINDOW));
+    reg_expect(reg_slots(0), 32'h0);
+    check_delta(what, port, EVENT_PROTOCOL, fault_errors(fault), fault_errors(fault));
+    check_framing(what, port);
+    check_delta(what, port, EVENT_ACCEPTED, 1, 1);
+    check_delta(what, port, EVENT_CRC, 0, 0);
+    check_delta(what, port, EVENT_DUPLICATE, 0, 0);
+    check_delta(what, port, EVENT_OUT_OF_WINDOW, 0, 0);
+    check_top_delta(what, 1, 0);
+    check_top_delta(what, 2, 0);
+    check_top_delta(what, 3, fault_freed(fault));
+
+    directed[port].push_back(make_copy(f, s, SHAPE_NORMAL, 1));
+    wait_flow(f, s + 2, 400);
+    settle_credits(what, port);
+  endtask
+
+  // Flipped sop and eop bits on port 0, whose sender keeps the rules and cannot see the flips. Each cut write
+  // must return exactly the credits spent on it, so that a run of faults longer than the depth leaves the port at
+  // line rate.
+  task automatic run_link_faults();
+    fault_t faults [$];
+    fault_t fault;
+    copy_t c;
+    copy_t first;
+    int port;
+    int errors_expected;
+    int freed_expected;
+    int waits;
+    int span;
+    port = 0;
+    ready_percent = 100;
+    retry_timeout = 0;
+    set_auto_ports(0);
+    disable_flows();
+    fault_flow = 0;
+    for (int f = 1; f < FLOWS; f++) begin
+      tx_flow_start(f, 0, 0);
+      tx_enable[f] = 0;
+    end
+    settle_credits("before the faults", port);
+
+    // sop set on beat 1 and eop set on beat 3 first
+    fault.shape = SHAPE_SOP_FLIP;
+    fault.beat = 1;
+    fault_case(port, fault);
+    fault.shape = SHAPE_EOP_FLIP;
+    fault.beat = 3;
+    fault_case(port, fault);
+
+    // every single flip
+    for (int i = 0; i < 2 * BEATS; i++) begin
+      fault.shape = (i % 2 == 0) ? SHAPE_EOP_FLIP : SHAPE_SOP_FLIP;
+      fault.beat = i / 2;
+      fault_case(port, fault);
+      faults.push_back(fault);
+    end
+
+    // a run of mixed faults in random order, each followed by its write sent again
+    for (int i = 2 * BEATS; i < FAULT_RUN; i++) begin
+      fault.shape = (i % 2 == 0) ? SHAPE_EOP_FLIP : SHAPE_SOP_FLIP;
+      fault.beat = (i % 2 == 0) ? 3 : 1;
+      faults.push_back(fault);
+    end
+    for (int i = FAULT_RUN - 1; i > 0; i--) begin
+      fault_t held;
+      int j;
+      j = $urandom_range(i, 0);
+      held = faults[i];
+      faults[i] = faults[j];
+      faults[j] = held;
+    end
+    take_port_snapshot(port);
+    errors_expected = 0;
+    freed_expected = 0;
+    foreach (faults[i]) begin
+      int f;
+      int s;
+      f = next_fault_flow();
+      s = claim_write(f);
+      c = make_copy(f, s, faults[i].shape, 1);
+      c.flip_beat = faults[i].beat;
+      directed[port].push_back(c);
+      directed[port].push_back(make_copy(f, s, SHAPE_NORMAL, 1));
+      wait_flow(f, s + 1, 400);
+      settle_credits($sformatf("fault %0d of the run, %s", i, fault_name(faults[i])), port);
+      errors_expected += fault_errors(faults[i]);
+      freed_expected += fault_freed(faults[i]);
+    end
+
+    // the same run back to back, with the link never idle
+    for (int i = FAULT_RUN - 1; i >= 0; i--) begin
+      int f;
+      int s;
+      f = next_fault_flow();
+      s = claim_write(f);
+      c = make_copy(f, s, faults[i].shape, 1);
+      c.flip_beat = faults[i].beat;
+      directed[port].push_back(c);
+      c = make_copy(f, s, SHAPE_NORMAL, 1);
+      directed[port].push_back(c);
+      errors_expected += fault_errors(faults[i]);
+      freed_expected += fault_freed(faults[i]);
+    end
+    wait_ticket(c.ticket);
+    for (int f = 1; f < FLOWS; f++)
+      wait_flow(f, tx_next[f], 400);
+    settle_credits("back-to-back faults", port);
+    wait_cycles(20);
+    check_delta("fault run", port, EVENT_PROTOCOL, errors_expected, errors_expected);
+    check_framing("fault run", port);
+    check_delta("fault run", port, EVENT_ACCEPTED, 2 * FAULT_RUN, 2 * FAULT_RUN);
+    check_delta("fault run", port, EVENT_CRC, 0, 0);
+    check_delta("fault run", port, EVENT_DUPLICATE, 0, 0);
+    check_delta("fault run", port, EVENT_OUT_OF_WINDOW, 0, 0);
+    check_top_delta("fault run", 1, 0);
+    check_top_delta("fault run", 2, 0);
+    check_top_delta("fault run", 3, freed_expected);
+
+    // clean writes at line rate, with no beat held back for a credit
+    waits = credit_waits[port];
+    for (int i = 0; i < LINE_RATE_WRITES; i++) begin
+      int f;
+      f = next_fault_flow();
+      c = make_copy(f, claim_write(f), SHAPE_NORMAL, 1);
+      if (i == 0)
+        first = c;
+      directed[port].push_back(c);
+    end
+    wait_ticket(c.ticket);
+    span = ticket_end[c.ticket] - ticket_end[first.ticket] + 2 * (BEATS - 1);
+    if (credit_waits[port] != waits)
+      fail($sformatf("line rate after the faults: port %0d waited %0d half cycles for credits", port,
+                     credit_waits[port] - waits));
+    if (span != 2 * BEATS * LINE_RATE_WRITES - 2)
+      fail($sformatf("line rate after the faults: %0d writes took %0d core cycles, expected %0d", LINE_RATE_WRITES, span,
+                     2 * BEATS * LINE_RATE_WRITES - 2));
+    for (int f = 1; f < FLOWS; f++)
+      wait_flow(f, tx_next[f], 400);
+    settle_credits("line rate after the faults", port);
+    $display("link faults: %0d protocol errors and %0d freed slots in the run, %0d writes at line rate in %0d cycles",
+             errors_expected, freed_expected, LINE_RATE_WRITES, span);
+    drain("link faults", 2000);
+    check_rest_registers(1);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2257,6 +2547,7 @@ module rob_top_tb;
       overrun_watch[p] = 0;
       credit_in_edge[p] = 0;
       credit_out_edge[p] = 0;
+      credit_waits[p] = 0;
       egr_steps[p] = 0;
       egr_history[p][0] = 72'h0;
       egr_history[p][1] = 72'h0;
@@ -2271,6 +2562,7 @@ module rob_top_tb;
     void'($value$plusargs("test=%s", test_name));
     model = new();
     credits = new(FIFO_DEPTH);
+    frames = new();
 
     // full reset from power-up, with the div_sync pulse that loads the dividers
     div_sync = 1'b0;
@@ -2312,6 +2604,7 @@ module rob_top_tb;
       "div_sync": run_div_sync();
       "saturation": run_saturation();
       "overrun": run_overrun();
+      "link_faults": run_link_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -40,18 +40,21 @@ module rob_write_control
   output logic                  count_protocol_error
 );
 
-  logic        in_write;
-  logic [2:0]  beat_next;        // index of the next beat of the open write
+  logic        in_frame;
+  logic        in_write;         // the frame's write is open, not cut
+  logic [2:0]  beat_next;        // index of the next beat of the frame
   logic        keep;
   logic [63:0] low_data;
   logic [63:0] header;
 
+  logic        frame_start;
   logic        first;
+  logic        headless;
   logic        continuing;
-  logic        stray;
   logic        last_beat;
   logic        deciding;
   logic        framing_error;
+  logic        word_end;
   logic        word_done;
   logic        open_slot;
   logic        eligible;
@@ -60,14 +63,19 @@ module rob_write_control
   logic        overrun;
 
   // BEAT CLASS
-  assign first         = beat_valid && beat_sop;
-  assign continuing    = beat_valid && !beat_sop && in_write;
-  assign stray         = beat_valid && !beat_sop && !in_write;
+  // Frames of eight beats follow the sender's beat positions, so a sop or eop
+  // flipped on the link cannot move a credit. Only a sop on an even beat of an
+  // open write, or any sop in the frame of a cut write, starts a new frame.
+  assign open_slot     = in_frame && beat_next[0];
+  assign frame_start   = beat_valid && (!in_frame || (beat_sop && !(in_write && beat_next[0])));
+  assign first         = frame_start && beat_sop && !beat_eop;
+  assign headless      = frame_start && !first;
+  assign continuing    = beat_valid && in_frame && !frame_start;
   assign last_beat     = beat_next == 3'd7;
   assign deciding      = beat_next == 3'd1;
-  assign framing_error = continuing && (beat_eop != last_beat);
-  assign word_done     = continuing && !framing_error && beat_next[0];
-  assign open_slot     = in_write && beat_next[0];
+  assign framing_error = continuing && in_write && (beat_sop || beat_eop != last_beat);
+  assign word_end      = continuing && beat_next[0];
+  assign word_done     = word_end && in_write && !framing_error;
 
   // FILTER AND ROOM
   assign eligible  = keep && core_ready;
@@ -85,24 +93,19 @@ module rob_write_control
   assign write_good   = last_beat && crc_good;
 
   // SLOT CREDITS
-  // Every beat that opens a word slot (sop, beats 2, 4 and 6) was sent on a
-  // credit. A slot that never reaches the FIFO gives its credit back here, even
-  // one that found the FIFO full, so that a sender that overran its credits
-  // gets back exactly what it spent.
-  always_comb begin
-    if (first) begin
-      slot_return = {1'b0, open_slot} + {1'b0, beat_eop};
-    end else begin
-      slot_return = {1'b0, framing_error || (word_done && !write_enable)};
-    end
-  end
+  // Every frame beat that opens a word slot (0, 2, 4 and 6) was sent on a
+  // credit. A slot that never reaches the FIFO gives its credit back with its
+  // second beat, even one that found the FIFO full, so that a sender that
+  // overran its credits gets back exactly what it spent. A slot cut short by
+  // a new frame gives it back with the frame's first beat.
+  assign slot_return = {1'b0, (frame_start && open_slot) || (word_end && !write_enable)};
 
   // EVENTS
   assign count_accepted       = write_enable && last_beat && crc_good;
   assign count_crc_error      = write_enable && last_beat && !crc_good;
   assign count_duplicate      = word_done && deciding && eligible && duplicate;
   assign count_out_of_window  = word_done && deciding && eligible && out_of_window;
-  assign count_protocol_error = (first && (in_write || beat_eop)) || framing_error || stray || overrun;
+  assign count_protocol_error = (frame_start && in_write) || headless || framing_error || overrun;
 
   // LOW BEAT AND HEADER
   always_ff @(posedge clk) begin
@@ -115,13 +118,16 @@ module rob_write_control
   // FRAMING
   always_ff @(posedge clk) begin
     if (!clear_n) begin
+      in_frame  <= 1'b0;
       in_write  <= 1'b0;
       beat_next <= 3'd0;
-    end else if (first) begin
-      in_write  <= !beat_eop;
+    end else if (frame_start) begin
+      in_frame  <= 1'b1;
+      in_write  <= first;
       beat_next <= 3'd1;
     end else if (continuing) begin
-      in_write  <= !framing_error && !last_beat;
+      in_frame  <= !last_beat;
+      in_write  <= in_write && !framing_error && !overrun && !last_beat;
       beat_next <= beat_next + 3'd1;
     end
   end
@@ -130,15 +136,15 @@ module rob_write_control
   always_ff @(posedge clk) begin
     if (!clear_n || !core_ready) begin
       keep <= 1'b0;
-    end else if (first) begin
-      keep <= 1'b1;
-    end else if (word_done) begin
+    end else if (frame_start) begin
+      keep <= first;
+    end else if (framing_error || word_done) begin
       keep <= write_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!clear_n || !core_ready || first || framing_error || overrun) begin
+    if (!clear_n || !core_ready || frame_start || framing_error || overrun) begin
       write_open <= 1'b0;
     end else if (write_enable) begin
       write_open <= !last_beat;
