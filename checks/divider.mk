@@ -6,7 +6,7 @@ DIVIDER_RTL := rtl/common/rob_sync.sv rtl/common/rob_reset_sync.sv rtl/common/ro
 	rtl/top/rob_clock_divider.sv rtl/top/rob_clock_unit.sv
 DIVIDER_TOP_NETLIST ?= $(BUILD)/rob_top/final.v
 DIVIDER_PORT_NETLIST ?= $(BUILD)/rob_port/final.v
-DIVIDER_FAULTS := no_hold no_step load_at_capture
+DIVIDER_FAULTS := no_hold no_step load_at_capture reset_flag_inverted
 
 # $(1) simulator command, $(2) log
 define divider_result
@@ -43,7 +43,8 @@ SIGNOFF_CHECKS += check-divider-rtl check-divider-netlist
 # BAD INPUTS
 # A divider that takes every target cuts phases, and one that never advances by a single step stays out of
 # the sync phase. A clock unit that loads the dividers at the edge after the pulse is captured cuts a
-# clk_quarter phase in a full reset that starts from an out-of-phase count.
+# clk_quarter phase in a full reset that starts from an out-of-phase count. One that loads outside full
+# resets only, which the two-state testbench cannot tell apart, leaves clk_quarter unknown after power-up.
 check-faults-divider: $(DIVIDER_TB)
 	@for fault in $(DIVIDER_FAULTS); do \
 	  rm -rf $(FAULTS_OUT)/divider_$$fault; \
@@ -54,5 +55,6 @@ check-faults-divider: $(DIVIDER_TB)
 	$(call expect_failure,$(call divider_sim,$(addprefix $(FAULTS_OUT)/divider_no_hold/,$(DIVIDER_RTL)) $(DIVIDER_TB)),$(FAULTS_OUT)/divider_no_hold.log,divider without holding,phase)
 	$(call expect_failure,$(call divider_sim,$(addprefix $(FAULTS_OUT)/divider_no_step/,$(DIVIDER_RTL)) $(DIVIDER_TB)),$(FAULTS_OUT)/divider_no_step.log,divider without single steps,align)
 	$(call expect_failure,$(call divider_sim,$(addprefix $(FAULTS_OUT)/divider_load_at_capture/,$(DIVIDER_RTL)) $(DIVIDER_TB)),$(FAULTS_OUT)/divider_load_at_capture.log,divider load at the pulse capture,phase)
+	$(call expect_failure,$(call divider_sim,$(addprefix $(FAULTS_OUT)/divider_reset_flag_inverted/,$(DIVIDER_RTL)) $(DIVIDER_TB)),$(FAULTS_OUT)/divider_reset_flag_inverted.log,divider load outside full resets,align)
 
 check-faults: check-faults-divider
