@@ -7,12 +7,13 @@ reported the faults that they could show. The fixes are now part of the
 design, as described in *Lobster-ROB specification* and
 *Lobster-ROB interface*.
 
-Each finding names the check that covers it. The testbench runs are the ten
-runs of the top testbench (``workload``, ``latency``, ``single_flow``,
+Each finding names the check that covers it. The testbench runs are the
+eleven runs of the top testbench (``workload``, ``latency``, ``single_flow``,
 ``errors``, ``ahb``, ``resets_alone``, ``resets_all``, ``div_sync``,
-``saturation`` and ``overrun``), which all pass on the RTL (*Top testbench
-against mutants and coverage*, and *Words sent without a credit into a full FIFO*
-for ``overrun``). The message and pipeline models pass as given in *Protocol
+``saturation``, ``overrun`` and ``link_faults``), which all pass on the RTL
+(*Top testbench against mutants and coverage*, *Words sent without a credit
+into a full FIFO* for ``overrun``, and *Link credits after a flipped sop or
+eop* for ``link_faults``). The message and pipeline models pass as given in *Protocol
 models*. The divider simulation is the four-state simulation of the clock unit
 alone, and it passes.
 
@@ -533,3 +534,52 @@ out. The plan was fixed as follows.
        committed apart and the whole record run is repeated.
      - The record check of the release run.
      - open until that run
+
+Faults found after release 1.0
+------------------------------
+
+These faults were found in the signed-off design after release 1.0, each with
+a failing case worked through the RTL. Both fixes change RTL after the freeze
+and are laid out together in one new layout of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F-1
+     - The link flips eop onto beat 3 of a write. The partition cuts the write
+       and takes beats 4 to 7 as beats with no open write, so the credits of
+       beats 4 and 6 never come back. After seven such faults the sender
+       holds no credit and the port stops until ``rst_half_n``. A sop flipped
+       onto beat 1 opens a write on the sender's odd beats and returns five
+       credits for four, so the sender holds 15 for 14 entries.
+     - serious
+     - Credits follow the beat positions at which a sender that keeps the
+       link rules spends them. The partition frames the beats in eights, a
+       cut write keeps its frame to beat 7 and returns the credits of its
+       later words, and a sop on an odd beat of an open write starts nothing.
+     - Testbench run ``link_faults`` (every single flip of sop or eop, then
+       24 faults and 24 writes at line rate, with the sender's credits
+       against the depth). It fails on the previous write control.
+     - fixed, passes
+   * - F-2
+     - Phase counter 0 and both divider counts 0, as a scan shift can leave
+       them, then a full reset whose pulse is sampled at the 3rd core edge.
+       The load at the edge after the capture ends a ``clk_quarter`` phase
+       after one core cycle. Over 128 such start states 64 give a 1 ns
+       phase, and the divider simulation let it pass inside a full reset.
+     - serious
+     - The ``clk_quarter`` load comes one core edge later, when the hold rule
+       has already aligned any known count, and the one-bit ``clk_half``
+       divider always follows its target.
+     - Divider simulation with every phase held to its nominal length and the
+       128-case sweep, on the RTL and the routed top. It fails on the
+       previous clock unit.
+     - fixed, passes
+

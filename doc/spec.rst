@@ -1276,3 +1276,13 @@ lines and 98.9% of branches, with 27 of 30 and 20 of 20 mutants caught,
 From here on an RTL change needs a reason from a run report, a review or a
 failing test, and the change names it.
 
+Two such changes came after release 1.0, both from failing cases worked
+through the RTL (faults F-1 and F-2 of the design review). The partition's
+write control returns link credits by the sender's beat positions, so that a
+sop or eop flipped on the link no longer loses or gains credits (*Link credits
+after a flipped sop or eop*). The clock unit loads the ``clk_quarter`` divider
+of a full reset one core edge later, so that the load can no longer cut a
+phase (*Divider simulation without the full-reset exemption*). Both levels
+were laid out again with both changes in one run (*Layout of the link credit
+and divider load changes*).
+

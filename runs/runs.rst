@@ -558,3 +558,33 @@ beside this file.
      - n/a
      - n/a
      - handoff-5-rebuilt.rst
+   * - link-faults-1
+     - both
+     - testbench on the new write control (link credits by the sender's beat positions): link_faults fails on the previous write control and passes; bench, coverage and mutants of both levels pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - link-faults-1.rst
+   * - divider-sim-2
+     - rob_top
+     - divider simulation with every phase held to nominal and the 128-case sweep: 64 of 128 cases with a 1 ns clk_quarter phase on the previous clock unit, 0 on the new one (RTL and routed top of relayout-1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - divider-sim-2.rst
+   * - relayout-1
+     - both
+     - both levels from synthesis to GDS with the two RTL changes, own checks all passed; hold cells 5,366 + 8 x 276 = 7,574, final ECO 0 cells and 0 nets
+     - +31.3 (top final report)
+     - 0
+     - +12.4 (top), +11.9 (partition)
+     - 612 tracks after global route, 0 after detailed route
+     - 0
+     - n/a (sign-off in signoff-record-3)
+     - relayout-1.rst
