@@ -66,6 +66,7 @@
       "+test=resets_all +seed=5",
       "+test=div_sync +seed=6",
       "+test=saturation +seed=7",
+      "+test=overrun +seed=8",
       "+test=link_faults +seed=9"
     ]
   },

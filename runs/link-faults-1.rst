@@ -90,9 +90,60 @@ as ``make function-top`` and ``make function-port`` run it):
      - 99.7% / 98.9%
      - 86.7% / 100%
    * - partition
-     - 10 runs, 14 of 14 items
+     - 10 runs, 14 of 14 items (11 with ``overrun``, below)
      - 98.9% / 95.5%
      - 93.3% / 85.0%
 
 The figures are unchanged: 16 writes per 32 cycles, latency 12, one flow 2.0
 cycles per write.
+
+Surviving mutants
+-----------------
+
+The partition's mutant check on the new write control left four mutants
+alive. The previous write control left five, three of them the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 44 24
+
+   * - Survivor
+     - What it breaks
+     - Now
+   * - ``keep`` inverted where a frame starts (write control)
+     - a word after an idle half cycle inside a write is dropped. The bench
+       never paused inside a write except for credits.
+     - killed: the ``errors`` run sends one write with an idle half cycle
+       before each beat on every port
+   * - ``!fifo_full`` stuck at 1 at the FIFO's write enable
+     - a word that finds the FIFO full overwrites the oldest unread entry.
+       The ``overrun`` trials filled the FIFO with cut writes only.
+     - killed: a fifth ``overrun`` trial leaves a good write's word unread
+       when the FIFO fills; ``overrun`` also joins the partition's bench
+   * - ``fifo_full`` stuck at 0 (previous survivor too)
+     - the same, through the pointer compare
+     - killed once ``overrun`` joined the partition's bench
+   * - ``st_data`` reads bit 8 set for ``st_sel`` 5 to 7
+     - nothing at the top's ports: the top samples ``st_data`` only for a
+       port-counter read, whose address phase has set ``st_sel`` to 0 to 4 a
+       whole ``clk_quarter`` cycle before. A check at the partition's pins
+       killed it, but the sign-off's design check refuses a bench that
+       reaches inside the design.
+     - stands, equivalent at the top's ports
+   * - ``write_open`` not cleared by ``rst_half_n``
+     - with ``iw_ready`` held low for the whole time that the read side sees
+       the write side in reset (about 22 core cycles at the minimum
+       ``rst_half_n``), the abort of an open write waits for the next sop
+       word. The top never holds ``iw_ready`` low that long (longest seen: 18
+       core cycles, in ``resets_alone``), so only a bench of the partition
+       alone could show it.
+     - stands, listed as a weakness of the bench
+
+On the final tree the partition's check prints survivors 6 and 102 only, and
+the top's bench passes all its runs. The top's own mutant check leaves four:
+the filter's ``>= 2048``, which reads only bit 11, two arbiter orders that the
+interface leaves free, and the full-reset flag inverted, which the two-state
+bench cannot see because the load never changes a count in two states; the
+divider simulation fails on it (*Divider simulation without the full-reset
+exemption*).
+

@@ -320,6 +320,7 @@ module rob_top_tb;
     int offset;               // core cycles from that end to beat 0
     int ticket;
     int flip_beat;            // beat of a flip shape
+    bit spaced;               // one idle half cycle before each beat after beat 0
   } copy_t;
 
   copy_t directed [PORTS][$];
@@ -334,6 +335,7 @@ module rob_top_tb;
   logic [63:0] link_header [PORTS];
   logic [31:0] link_crc [PORTS];
   int link_first [PORTS];
+  bit link_paused [PORTS];
   int ticket_count;
   int ticket_end [int];
   int copies_sent;
@@ -421,6 +423,7 @@ module rob_top_tb;
     c.offset = 0;
     c.ticket = 0;
     c.flip_beat = 0;
+    c.spaced = 0;
     if (flows_frozen)
       return 0;
     if (retry_timeout > 0) begin
@@ -675,6 +678,12 @@ module rob_top_tb;
     b = link_beat[p];
     shape = link_copy[p].shape;
     last = copy_last_beat(shape);
+    if (link_copy[p].spaced && b > 0 && !link_paused[p]) begin
+      link_paused[p] = 1;
+      link_idle(p);
+      return;
+    end
+    link_paused[p] = 0;
     if (overrun_watch[p] && first_free_beat(shape) >= 0 && (b == first_free_beat(shape) || b == first_free_beat(shape) + 1))
       overrun_premise(p, b, at_edge);
     if (opens_slot(shape, b)) begin
@@ -1060,6 +1069,7 @@ module rob_top_tb;
     c.offset = 0;
     c.ticket = ticket_count++;
     c.flip_beat = 0;
+    c.spaced = 0;
     return c;
   endfunction
 
@@ -1695,6 +1705,30 @@ module rob_top_tb;
     check_rest_registers(1);
   endtask
 
+  // Good writes whose beats come one idle half cycle apart, without retries, so each must arrive whole the first
+  // time.
+  task automatic spaced_writes();
+    int useq [PORTS];
+    retry_timeout = 0;
+    take_snapshot();
+    for (int p = 0; p < PORTS; p++) begin
+      copy_t c;
+      useq[p] = claim_write(p);
+      c = make_copy(p, useq[p], SHAPE_NORMAL, 1);
+      c.spaced = 1;
+      directed[p].push_back(c);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_flow(p, useq[p] + 1, 1000);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      check_delta("spaced writes", p, EVENT_ACCEPTED, 1, 1);
+      check_delta("spaced writes", p, EVENT_PROTOCOL, 0, 0);
+    end
+    check_top_delta("spaced writes", 0, PORTS);
+    check_rest_registers(1);
+  endtask
+
   task automatic run_errors();
     int f;
     ready_percent = 100;
@@ -1731,6 +1765,7 @@ module rob_top_tb;
     drain("random errors", 6000);
 
     protocol_errors();
+    spaced_writes();
   endtask
 
   task automatic run_ahb();
@@ -2129,7 +2164,9 @@ module rob_top_tb;
   // Cut writes fill port 0 until its FIFO holds nothing else, then a good write takes the last credits and
   // the overrun write follows at once. The good write must be delivered intact. The overrun write must be
   // dropped from the first word that found the FIFO full, with its credits returned and a protocol error.
-  task automatic overrun_trial(string what, shape_e shape, int good_flow, int over_flow, int fillers);
+  // With trailing cut writes after the good write, the good write is still unread when the FIFO fills, so a
+  // word that found the FIFO full must leave it alone.
+  task automatic overrun_trial(string what, shape_e shape, int good_flow, int over_flow, int fillers, int trailing = 0);
     copy_t good;
     copy_t over;
     int limit;
@@ -2146,6 +2183,10 @@ module rob_top_tb;
     good = make_copy(good_flow, claim_write(good_flow), SHAPE_NORMAL, 1);
     over = make_copy(over_flow, 0, shape, 0);
     directed[0].push_back(good);
+    for (int i = 0; i < trailing; i++) begin
+      directed[0].push_back(make_copy(0, (2 * overrun_fillers) % WINDOW, SHAPE_SOP_ONLY, 0));
+      overrun_fillers++;
+    end
     directed[0].push_back(over);
     wait_ticket(over.ticket);
     wait_flow(good_flow, 1, 1000);
@@ -2164,14 +2205,14 @@ module rob_top_tb;
       fail($sformatf("%s: the write sent past the credits was delivered", what));
 
     // each filler is cut once by the next sop, and the overrun write once, by the first word that found the FIFO full
-    check_delta(what, 0, EVENT_PROTOCOL, fillers + 1, fillers + 1);
+    check_delta(what, 0, EVENT_PROTOCOL, fillers + trailing + 1, fillers + trailing + 1);
     check_delta(what, 0, EVENT_ACCEPTED, 1, 1);
     check_delta(what, 0, EVENT_CRC, 0, 0);
     check_delta(what, 0, EVENT_DUPLICATE, 0, 0);
     check_delta(what, 0, EVENT_OUT_OF_WINDOW, 0, 0);
     reg_read(reg_port(0, EVENT_PROTOCOL), value);
     $display("%s: port 0 protocol errors up by %0d, %0d of them for the cut writes", what,
-             int'(value[15:0]) - counter_snapshot[0][EVENT_PROTOCOL], fillers);
+             int'(value[15:0]) - counter_snapshot[0][EVENT_PROTOCOL], fillers + trailing);
   endtask
 
   // A word sent past the credits into a full FIFO (review R2-5). Ports 1 to 7 keep claim unit 0 busy with cut
@@ -2181,7 +2222,7 @@ module rob_top_tb;
     int start_top [4];
     int now_ports [PORTS][5];
     int now_top [4];
-    int over_flows [4] = '{9, 11, 13, 15};
+    int over_flows [5] = '{9, 11, 13, 15, 17};
     int cut_total;
     int limit;
     ready_percent = 100;
@@ -2204,6 +2245,7 @@ module rob_top_tb;
     overrun_trial("words 2 and 3 without credit", SHAPE_NO_CREDIT_TAIL, 10, 11, 32);
     overrun_trial("whole write without credit after 35 cut writes", SHAPE_NO_CREDIT, 12, 13, 35);
     overrun_trial("words 2 and 3 without credit after 35 cut writes", SHAPE_NO_CREDIT_TAIL, 14, 15, 35);
+    overrun_trial("whole write without credit while a good write waits", SHAPE_NO_CREDIT, 16, 17, 8, 10);
     overrun_watch[0] = 0;
 
     // each other port ends with an early eop
@@ -2235,16 +2277,16 @@ module rob_top_tb;
       fail($sformatf("overrun: FREED went up by %0d, expected %0d", now_top[3] - start_top[3], cut_total));
     if (now_top[1] != start_top[1] || now_top[2] != start_top[2])
       fail($sformatf("overrun: HELD_DUP and LATE went up by %0d and %0d", now_top[1] - start_top[1], now_top[2] - start_top[2]));
-    if (now_top[0] - start_top[0] != 4)
-      fail($sformatf("overrun: DELIVERED went up by %0d, expected 4", now_top[0] - start_top[0]));
+    if (now_top[0] - start_top[0] != 5)
+      fail($sformatf("overrun: DELIVERED went up by %0d, expected 5", now_top[0] - start_top[0]));
     for (int f = 0; f < PORTS; f++)
       reg_expect(reg_slots(f), 32'h0);
     $display("overrun: %0d cut writes freed, %0d on port 0", cut_total - 2, overrun_fillers);
 
     // the overrun writes go through when sent again on credits
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       directed[1 + i].push_back(make_copy(over_flows[i], claim_write(over_flows[i]), SHAPE_NORMAL, 1));
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       wait_flow(over_flows[i], 1, 400);
     wait_cycles(40);
     check_rest_registers(1);
