@@ -1446,17 +1446,26 @@ module rob_top_tb;
   int top_snapshot [4];
   int frame_snapshot [PORTS];   // framing errors of the reference model at the snapshot
 
-  task automatic read_counters(output int port_values [PORTS][5], output int top_values [4]);
+  task automatic read_port_counters(int port, output int values [5]);
     logic [31:0] value;
-    for (int p = 0; p < PORTS; p++)
-      for (int e = 0; e < 5; e++) begin
-        reg_read(reg_port(p, e), value);
-        port_values[p][e] = int'(value[15:0]);
-      end
+    for (int e = 0; e < 5; e++) begin
+      reg_read(reg_port(port, e), value);
+      values[e] = int'(value[15:0]);
+    end
+  endtask
+
+  task automatic read_top_counters(output int values [4]);
+    logic [31:0] value;
     for (int t = 0; t < 4; t++) begin
       reg_read(REG_DELIVERED + 4 * t, value);
-      top_values[t] = int'(value[15:0]);
+      values[t] = int'(value[15:0]);
     end
+  endtask
+
+  task automatic read_counters(output int port_values [PORTS][5], output int top_values [4]);
+    for (int p = 0; p < PORTS; p++)
+      read_port_counters(p, port_values[p]);
+    read_top_counters(top_values);
   endtask
 
   task automatic take_snapshot();
@@ -1467,15 +1476,8 @@ module rob_top_tb;
 
   // One port's counters and the top counters, for a phase that moves only that port.
   task automatic take_port_snapshot(int port);
-    logic [31:0] value;
-    for (int e = 0; e < 5; e++) begin
-      reg_read(reg_port(port, e), value);
-      counter_snapshot[port][e] = int'(value[15:0]);
-    end
-    for (int t = 0; t < 4; t++) begin
-      reg_read(REG_DELIVERED + 4 * t, value);
-      top_snapshot[t] = int'(value[15:0]);
-    end
+    read_port_counters(port, counter_snapshot[port]);
+    read_top_counters(top_snapshot);
     frame_snapshot[port] = frames.errors[port];
   endtask
 
@@ -2311,6 +2313,21 @@ module rob_top_tb;
     return fault_flow;
   endfunction
 
+  // A faulty copy of a new write and then its clean copy, back to back on the port. Returns the clean copy.
+  function automatic copy_t queue_fault_pair(int port, fault_t fault);
+    int f;
+    int s;
+    copy_t c;
+    f = next_fault_flow();
+    s = claim_write(f);
+    c = make_copy(f, s, fault.shape, 1);
+    c.flip_beat = fault.beat;
+    directed[port].push_back(c);
+    c = make_copy(f, s, SHAPE_NORMAL, 1);
+    directed[port].push_back(c);
+    return c;
+  endfunction
+
   function automatic string fault_name(fault_t fault);
     if (fault.shape == SHAPE_SOP_FLIP)
       return $sformatf("sop %s on beat %0d", fault.beat == 0 ? "cleared" : "set", fault.beat);
@@ -2450,15 +2467,8 @@ module rob_top_tb;
     errors_expected = 0;
     freed_expected = 0;
     foreach (faults[i]) begin
-      int f;
-      int s;
-      f = next_fault_flow();
-      s = claim_write(f);
-      c = make_copy(f, s, faults[i].shape, 1);
-      c.flip_beat = faults[i].beat;
-      directed[port].push_back(c);
-      directed[port].push_back(make_copy(f, s, SHAPE_NORMAL, 1));
-      wait_flow(f, s + 1, 400);
+      c = queue_fault_pair(port, faults[i]);
+      wait_flow(c.flow, c.useq + 1, 400);
       settle_credits($sformatf("fault %0d of the run, %s", i, fault_name(faults[i])), port);
       errors_expected += fault_errors(faults[i]);
       freed_expected += fault_freed(faults[i]);
@@ -2466,15 +2476,7 @@ module rob_top_tb;
 
     // the same run back to back, with the link never idle
     for (int i = FAULT_RUN - 1; i >= 0; i--) begin
-      int f;
-      int s;
-      f = next_fault_flow();
-      s = claim_write(f);
-      c = make_copy(f, s, faults[i].shape, 1);
-      c.flip_beat = faults[i].beat;
-      directed[port].push_back(c);
-      c = make_copy(f, s, SHAPE_NORMAL, 1);
-      directed[port].push_back(c);
+      c = queue_fault_pair(port, faults[i]);
       errors_expected += fault_errors(faults[i]);
       freed_expected += fault_freed(faults[i]);
     end
