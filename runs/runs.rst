@@ -588,3 +588,13 @@ beside this file.
      - 0
      - n/a (sign-off in signoff-record-3)
      - relayout-1.rst
+   * - signoff-record-3
+     - both
+     - make -j2 signoff SIGNOFF_FLAGS=--record on a clean clone of 735bec8 (layout of relayout-1): SIGNOFF PASS rob_port (27 passed); the top failed drc (one V0.M1.AUX.3 marker, an M1 wire of the router beside a cell V0) and the run was stopped 56 minutes in, before the top's timing audits reported; no rows kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 (sign-off deck, top)
+     - 2,725.8 (partition, sign-off)
+     - signoff-record-3.rst
