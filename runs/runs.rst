@@ -598,3 +598,13 @@ beside this file.
      - 1 (sign-off deck, top)
      - 2,725.8 (partition, sign-off)
      - signoff-record-3.rst
+   * - route-m2-1
+     - rob_top
+     - route, ECO, report and GDS of the top again with detailed routing from M2 (the fix of signoff-record-3): no M1 wire left, sign-off drc PASS (240 windows), own checks all passed
+     - +32.1 (top final report)
+     - 0
+     - +11.6 (top final report)
+     - 612 tracks after global route, 0 after detailed route
+     - 0
+     - n/a
+     - route-m2-1.rst

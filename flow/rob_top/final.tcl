@@ -59,7 +59,8 @@ check_placement
 puts "eco: [unroute_changed $before] nets rerouted"
 global_route -end_incremental
 set route_report [file normalize $build]/eco_drc.rpt
-set route_options [list -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $route_report -verbose 1]
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $route_report \
+    -verbose 1]
 detailed_route {*}$route_options
 
 # A net to a new hold cell was once left open where the crossbar is densest (run hold-fix-3), so the ECO

@@ -10,7 +10,10 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # it has not cleared by then to the report.
 set route_time_limit 600
 set route_report [file normalize $build]/route_drc.rpt
-set route_options [list -bottom_routing_layer M1 -top_routing_layer $top_layer -droute_time_limit $route_time_limit \
+# Routing starts at M2, as global routing does, and reaches the cells' M1 pins through V1 only. An M1 wire
+# beside a cell's V0 widens its M1 and breaks the deck's V0.M1.AUX.3 (run signoff-record-3).
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit \
     -output_drc $route_report -verbose 1]
 detailed_route {*}$route_options
 
