@@ -52,3 +52,8 @@ register to the port ``egr3_out[0]``; +12.0 ps in func at FF, inside
 of 38.7, 16.1 and 1.9 ps, and the worst offset deviation over the 31,516
 crossing pairs is -18.3 ps at SS and -15.9 ps at FF. The divider simulation
 passes on the routed top, and the hold cells stay at 5,366 + 8 x 276 = 7,574.
+
+The same check with ``--seed 2``, which draws another 240 windows (154,796
+markers in the stock-broken rules against 153,977, so other windows), also
+passed (``PASS  drc          3 of 3 items passed, 1050 s``). The two samples
+together still leave part of the die unchecked.
