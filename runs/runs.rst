@@ -608,3 +608,13 @@ beside this file.
      - 0
      - n/a
      - route-m2-1.rst
+   * - signoff-record-4
+     - both
+     - make -j2 signoff SIGNOFF_FLAGS=--record on a clean clone of 0564854 (layout of route-m2-1, empty pending list), no release bars; SIGNOFF PASS rob_port (27 passed) and SIGNOFF PASS rob_top (29 passed, drc among them); both levels' rows renewed in signoff.csv, top power 129.21 mW
+     - +31.6 (top sign-off)
+     - 0
+     - +6.3 (top sign-off)
+     - n/a
+     - 0
+     - 9,919.8 (top), 2,725.7 (partition), sign-off
+     - signoff-record-4.rst
