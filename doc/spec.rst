@@ -148,9 +148,10 @@ The load comes late enough to cut no phase. From any count, the hold rule has
 brought the ``clk_quarter`` divider into the sync phase by E\ :sub:`s+2`, so
 in silicon the load takes the value that the divider takes anyway. A scan
 shift can leave the count out of phase, and a full reset whose pulse sets a new
-phase finds it so, but neither gives a short phase. Only the phase that is
-running when the clock unit starts from an arbitrary state (at the end of scan
-shift) has no defined length.
+phase finds it so, but neither gives a short phase. Only the first two phases
+after the clock unit starts from an arbitrary state (at power-up or the end of
+scan shift) have no defined length, because a set ``load_pending`` loads the
+``clk_quarter`` count at the first core edge.
 
 A pulse therefore loads only when it is sampled at least 2 core edges after all
 three pins are low. A pulse sampled up to the edge that first sees a pin

@@ -81,9 +81,17 @@ Not covered
 
 * The sweep deposits only the phase counter and the divider counts. The pulse
   capture, ``load_pending`` and the synchronizers start as the case before
-  left them, although a scan shift can leave them anything. Only the phase
-  that runs when the unit starts from an arbitrary state has no defined
-  length, as the specification says.
+  left them, although a scan shift can leave them anything. From 32 of the
+  512 two-state start states of the nine registers involved (``load_pending``
+  set, no pulse captured, and a load that changes the ``clk_quarter`` level:
+  phase counter 0 with count 0 or 1, or 2 with count 2 or 3), the phase after
+  the running one lasts one core cycle, so the first two phases after such a
+  start have no defined length, as the specification says. An exhaustive
+  exploration of those registers in two states, with any reset pins and
+  single-cycle pulses, run outside the project, found these 32 and no short
+  phase from any other start state. The sweep cannot reach them, and the
+  Python model named under Fix, which reported no short phase from a start
+  with the load pending, did not show them; it was not run again.
 * The sweep samples the pulse at core edges 3 to 6. A copy of the testbench
   with the pulse at edges 2 to 9 (256 cases) passed once on the new RTL; that
   copy is not in the project.
